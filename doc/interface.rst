@@ -125,9 +125,10 @@ the first rising edge of ``fval`` after it is armed, so the first frame of a run
 is always whole. Frame ``n`` of a run is stored in slot ``n mod 4`` of the
 side's alignment buffer, which holds four frames.
 
-Between the last beat of one frame and the first beat of the next, both
-``fval`` lines must be low together for at least 200 ns. The block arms both
-sides in such a gap (see Arming).
+In the frame gap in which a run arms, both ``fval`` lines must be low
+together for at least 200 ns (see Run control). In later gaps the two sides may
+be offset within the tolerated lead. Each sensor clock must run whenever its
+side takes part in a run, and across the release of its reset.
 
 Result port
 -----------
@@ -138,7 +139,9 @@ word is transferred at a rising edge of ``core_clk`` where ``res_valid`` and
 ``res_data`` and ``res_last`` unchanged, until the word is transferred.
 ``res_ready`` may stay low for any time; the drain has no deadline.
 
-Each run ends with exactly one result stream. ``res_last`` marks its final word.
+Each run ends with exactly one result stream, unless ``core_rst_n`` discards
+the run (see Resets). ``res_last`` marks its final word. A core reset drops
+``res_valid`` at once, whether or not the word was transferred.
 
 Register ring
 -------------
@@ -196,14 +199,17 @@ its byte 0 comes at least 8 ``ring_clk`` cycles after the FETCH's byte 7, for
 example with one other packet between them.
 
 While the core domain is in reset, or has not yet signalled that it is ready
-after a reset, the node drops every WRITE and FETCH, clears any pending request
-and sets the sticky flag ``core_dropped`` in the node status.
+after a reset, the node drops every WRITE and FETCH to a register address other
+than ``0xFFFF``, clears any pending request and sets the sticky flag
+``core_dropped`` in the node status. The node decides at the packet's byte 7,
+when it would raise the request.
 
 Registers
 ---------
 
-Register addresses are word addresses. Reserved bits read as 0, and writes to
-an unlisted address are acknowledged and ignored.
+Register addresses are word addresses. Reserved bits read as 0. Writes to an
+unlisted address are acknowledged and ignored, and a FETCH of an unlisted or
+write-only address loads 0 into the staging register.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +341,7 @@ completed, so the sums are normalized by that count.
        ``core_clk`` cycles apart
    * - 7, 8
      - RESET_A, RESET_B
-     - that side's reset was asserted while it was armed
+     - that side's reset was asserted, or still asserted, in steps 2 to 4
    * - 9
      - RESET_RING
      - ``ring_rst_n`` was asserted during steps 1 to 4
@@ -354,13 +360,16 @@ all four slots and ends the run with an overrun.
 Requests that meet
 ------------------
 
-- A WRITE of START, FRAMES or MAP, and a FETCH of MAP, while the block is busy:
+- A WRITE of FRAMES or MAP, and a FETCH of MAP, while the block is busy:
   acknowledged, dropped, and STATUS.dropped is set. FETCH of any other
   register is served at any time.
+- A CONTROL write while busy acts on ABORT and CLEAR_FLAGS. Its START bit is
+  dropped and sets STATUS.dropped. CLEAR_FLAGS acts at any time.
 - ABORT against the end of a run: if ABORT is taken before the last frame's
   processing ends, the cause is ABORT; otherwise it has no effect. Both orders
   give a complete result stream.
-- START and ABORT in one write: START is ignored.
+- START and ABORT in one write while not busy: both are ignored and no flag is
+  set.
 - A map WRITE and FETCH of the same word: they are served in packet order.
 - A clear (START) against a drain: START is dropped while the drain is busy, so
   a drain is never cut.
@@ -433,8 +442,9 @@ another domain must see.
      - a WRITE or FETCH whose byte 0 is sampled on the first ``ring_clk`` edge
        after release, or later
    * - ``sa_rst_n``, ``sb_rst_n``
-     - The side disarms and clears its write pointer. If the side was armed,
-       the run ends with RESET_A or RESET_B and drains.
+     - The side disarms and clears its write pointer. If a run is in steps 2
+       to 4, it ends with RESET_A or RESET_B and drains. A START taken while a
+       side is in reset therefore ends at step 2 with that cause.
      - a START sampled by the core after release arms the side as usual
    * - ``ring_rst_n``
      - The node forwards nothing, and then resumes at the next ``sop``. A
