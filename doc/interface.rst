@@ -122,7 +122,8 @@ inside a frame.
 
 A sensor side captures frames only while it is armed by a run. It captures from
 the first rising edge of ``fval`` after it is armed, so the first frame of a run
-is always whole. Frame ``n`` of a run is stored in slot ``n mod 4`` of the
+is always whole. A frame with other than 256 beats, or one that starts with all
+four slots full, is not stored and takes no frame number. Frame ``n`` of a run is stored in slot ``n mod 4`` of the
 side's alignment buffer, which holds four frames.
 
 In the frame gap in which a run arms, both ``fval`` lines must be low
@@ -171,6 +172,10 @@ byte with ``sop`` starts a new packet and discards an incomplete one. After
 ``sop``, and forwards from that byte on. So a packet cut by a reset never
 reaches the next node as a whole packet.
 
+The staging register has no reset. A READ before the first FETCH after power-up
+returns an undefined value, and a FETCH that is dropped leaves the staging
+register unchanged.
+
 The node address of this block is ``0x01``. Packets with another node address,
 and commands other than those below, pass through with no other effect.
 
@@ -202,14 +207,15 @@ While the core domain is in reset, or has not yet signalled that it is ready
 after a reset, the node drops every WRITE and FETCH to a register address other
 than ``0xFFFF``, clears any pending request and sets the sticky flag
 ``core_dropped`` in the node status. The node decides at the packet's byte 7,
-when it would raise the request.
+when it would raise the request. It also drops and flags a WRITE or FETCH whose
+byte 7 arrives before the previous request has completed.
 
 Registers
 ---------
 
 Register addresses are word addresses. Reserved bits read as 0. Writes to an
-unlisted address are acknowledged and ignored, and a FETCH of an unlisted or
-write-only address loads 0 into the staging register.
+unlisted address are acknowledged and ignored, and a FETCH of CONTROL, of
+``0xFFFF`` or of an unlisted address loads 0 into the staging register.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +268,8 @@ STATUS bits:
      - sensor side B is armed
    * - 7:4
      - cause
-     - end cause of the last run (table below); 0 before the first run
+     - end cause of the last run (table below), set when its result stream
+       starts; 0 before the first run
    * - 8
      - dropped
      - sticky; a write or FETCH was dropped because a run was busy
@@ -346,7 +353,11 @@ completed, so the sums are normalized by that count.
      - RESET_RING
      - ``ring_rst_n`` was asserted during steps 1 to 4
 
-Overrun and frame errors count only while the side is armed. Where several
+Causes count from START until FRAMES_DONE reaches N; a later event, including
+ABORT and a ring reset, has no effect. Overrun and frame errors count only
+while the side reports armed and the run has not yet disarmed it. Both frame
+ends reach the core through synchronizers, so the 300-cycle pairing limit holds
+to within about three ``core_clk`` cycles. Where several
 causes arise in one cycle, the lowest number other than 0 wins, and the first
 cause to arise is kept. ABORT during the drain, or while no run is busy, has no
 effect.
@@ -365,11 +376,12 @@ Requests that meet
   register is served at any time.
 - A CONTROL write while busy acts on ABORT and CLEAR_FLAGS. Its START bit is
   dropped and sets STATUS.dropped. CLEAR_FLAGS acts at any time.
-- ABORT against the end of a run: if ABORT is taken before the last frame's
-  processing ends, the cause is ABORT; otherwise it has no effect. Both orders
+- ABORT against the end of a run: if ABORT is taken before FRAMES_DONE
+  reaches N, the cause is ABORT; otherwise it has no effect. Both orders
   give a complete result stream.
 - START and ABORT in one write while not busy: both are ignored and no flag is
-  set.
+  set. A CLEAR_FLAGS in the same write as a dropped START leaves dropped set,
+  and a flag set in the same cycle as a CLEAR_FLAGS stays set.
 - A map WRITE and FETCH of the same word: they are served in packet order.
 - A clear (START) against a drain: START is dropped while the drain is busy, so
   a drain is never cut.
