@@ -5,7 +5,7 @@ Cuttack-XCOR pairs the frames of two photon-counting sensors, A and B, and
 accumulates their pseudo-cross correlation over two multi-tau levels. This
 note gives everything that is visible at the top level's ports and registers,
 in enough detail to verify the block from it. Sizes follow the parameter
-``LAGS`` (lags per level), which is 8 in this design.
+``LAGS`` (lags per level), which is 10 in this design.
 
 Ports
 -----
@@ -390,8 +390,8 @@ Result stream
 -------------
 
 Words 0 and 1 form the header. Then follow the four partitions in order 0 to 3,
-each contributing ``4 * (2 * LAGS - 1) + 512`` words (572 for ``LAGS`` = 8), so a
-stream has 2290 words.
+each contributing ``4 * (2 * LAGS - 1) + 512`` words (588 for ``LAGS`` = 10), so a
+stream has 2354 words.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
 // Correlator partition for 128 pixel pairs over two multi-tau levels.
 module corr_part #(
-  parameter int LAGS = 8
+  parameter int LAGS = 10
 ) (
   input  logic       core_clk,
   input  logic       core_rst_n,

@@ -31,7 +31,7 @@ module xcor (
   output logic [7:0]  scan_out
 );
 
-  localparam int LAGS = 8;  // must match the default of corr_part
+  localparam int LAGS = 10;  // must match the default of corr_part
 
   logic            core_clock;
   logic            sa_clock;

@@ -1,6 +1,6 @@
 // Result stream: the header, then the partitions' bytes packed into words.
 module xcor_drain #(
-  parameter int LAGS = 8
+  parameter int LAGS = 10
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -1,6 +1,6 @@
 // Run control, settings and status registers, and the end causes of a run.
 module xcor_run_ctrl #(
-  parameter int LAGS = 8
+  parameter int LAGS = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
