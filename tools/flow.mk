@@ -1,0 +1,14 @@
+# Every run takes four threads, whatever the environment asks for.
+THREADS = 4
+
+# SYNTHESIS
+SYNTH        = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR       = laypnr
+PNR_FLAGS = -exit -no_init -no_splash -threads $(THREADS)
+
+# PICTURES
+PICTURE       = openroad
+PICTURE_FLAGS = -exit -no_init -no_splash -threads $(THREADS)
