@@ -1,0 +1,57 @@
+# TOP LEVEL LAYOUT
+# The top takes the partition as its abstract, and the flat utilization
+# counts the partition's placed contents.
+XCOR_PART_LEF ?= $(BUILD)/corr_part/corr_part.lef
+XCOR_PART_DEF ?= $(BUILD)/corr_part/place.def
+XCOR_PART_LIB ?=
+XCOR_NETLIST   = $(BUILD)/xcor/synth/xcor.v
+
+$(eval $(call layout,xcor,floorplan,$(XCOR_NETLIST) $(XCOR_PART_LEF),))
+$(eval $(call layout,xcor,pdn,$(BUILD)/xcor/floorplan.odb $(XCOR_PART_LEF),))
+$(eval $(call layout,xcor,place,$(BUILD)/xcor/pdn.odb $(XCOR_PART_LEF) $(XCOR_PART_LIB),$(XCOR_SDC)))
+
+$(BUILD)/xcor/floorplan.odb $(BUILD)/xcor/pdn.odb $(BUILD)/xcor/place.odb: export PART_LEF = $(XCOR_PART_LEF)
+$(BUILD)/xcor/place.odb: export PART_LIB = $(XCOR_PART_LIB)
+
+# The picture is drawn without the GUI's event loop, which waits forever on
+# an error when it runs offscreen.
+$(BUILD)/xcor/%.png: $(BUILD)/xcor/%.odb flow/xcor/image.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/xcor STAGE=$* NETLIST=$(XCOR_NETLIST) \
+	    PART_LEF=$(XCOR_PART_LEF) $(PICTURE) -exit -no_init -no_splash -threads $(THREADS) flow/xcor/image.tcl,$(BUILD)/xcor/$*-picture.log)
+
+.PHONY: xcor-pictures check-floorplan check-floorplan-selftest
+
+xcor-pictures: $(BUILD)/xcor/floorplan.png $(BUILD)/xcor/place.png
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py
+CHECK_PARTITION = $(CHECK_FLOORPLAN) corr_part $(XCOR_PART_DEF) --flow flow/corr_part
+CHECK_TOP       = $(CHECK_FLOORPLAN) xcor $(BUILD)/xcor/place.def --flow flow/xcor \
+                  --part-lef $(XCOR_PART_LEF) --part-def $(XCOR_PART_DEF)
+
+check-floorplan: $(BUILD)/corr_part/place.odb $(BUILD)/xcor/place.odb scripts/check_floorplan.py
+	$(CHECK_PARTITION)
+	$(CHECK_TOP)
+
+# Each bad input must make the check miss on the named line, and an input
+# that can't be read must fail it too.
+SELFTEST = $(BUILD)/xcor/selftest
+
+# $(1) case, $(2) line that must miss, $(3) command
+define expect_miss
+	@if $(3) > $(SELFTEST)/$(1).log 2>&1; then tail -n 20 $(SELFTEST)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep -q '^$(2) *MISS' $(SELFTEST)/$(1).log || { tail -n 20 $(SELFTEST)/$(1).log; echo "$(1): no miss on $(2)"; exit 1; }
+	@grep '^$(2) *MISS' $(SELFTEST)/$(1).log
+endef
+
+check-floorplan-selftest: $(BUILD)/corr_part/place.odb $(BUILD)/xcor/place.odb scripts/check_floorplan.py
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	sed -f tests/cases/floorplan_flipped_buffer.sed $(BUILD)/xcor/place.def > $(SELFTEST)/flipped_buffer.def
+	$(call expect_miss,flipped_buffer,macros,$(subst $(BUILD)/xcor/place.def,$(SELFTEST)/flipped_buffer.def,$(CHECK_TOP)))
+	sed -f tests/cases/floorplan_sensor_pin_off_channel.sed $(BUILD)/xcor/place.def > $(SELFTEST)/pin_off_channel.def
+	$(call expect_miss,pin_off_channel,pins,$(subst $(BUILD)/xcor/place.def,$(SELFTEST)/pin_off_channel.def,$(CHECK_TOP)))
+	$(call expect_miss,partition_layers,layers,$(CHECK_PARTITION) --settings tests/cases/floorplan_partition_layers.tcl)
+	@if $(CHECK_FLOORPLAN) corr_part $(SELFTEST)/missing.def --flow flow/corr_part > $(SELFTEST)/missing.log 2>&1; then \
+	    echo "missing: the check passed a DEF that does not exist"; exit 1; fi
+	@grep 'cannot check' $(SELFTEST)/missing.log
+	@echo "floorplan check: every bad input failed it"
