@@ -89,5 +89,10 @@ $(BUILD)/corr_part/place.png: $(BUILD)/corr_part/picture.stamp
 corr_part-place: $(BUILD)/corr_part/place.png
 	@cat $(BUILD)/corr_part/place.summary
 
+# LEVELS
+# Each level's later stages and checks live beside its flow scripts.
+include flow/xcor/xcor.mk
+-include flow/corr_part/backend.mk
+
 clean:
 	rm -rf $(BUILD)/corr_part $(BUILD)/xcor

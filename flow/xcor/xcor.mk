@@ -4,7 +4,7 @@
 XCOR_PART_LEF ?= $(BUILD)/corr_part/corr_part.lef
 XCOR_PART_DEF ?= $(BUILD)/corr_part/place.def
 XCOR_PART_LIB ?=
-XCOR_NETLIST   = $(BUILD)/xcor/synth/xcor.v
+XCOR_NETLIST   = $(BUILD)/xcor/synth.v
 
 $(eval $(call layout,xcor,floorplan,$(XCOR_NETLIST) $(XCOR_PART_LEF),))
 $(eval $(call layout,xcor,pdn,$(BUILD)/xcor/floorplan.odb $(XCOR_PART_LEF),))
