@@ -1,6 +1,7 @@
 include tools/flow.mk
 
 BUILD   ?= build
+comma    = ,
 RTL_DIR ?= rtl
 RTL      = $(sort $(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/*.v))
 HEADERS  = $(sort $(wildcard $(RTL_DIR)/*.svh $(RTL_DIR)/*.vh))
@@ -18,7 +19,7 @@ FLOW_LIB = flow/lib/stage.tcl flow/lib/scan.tcl
 
 export PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: all corr_part-synth corr_part-floorplan corr_part-pdn corr_part-place xcor-synth clean FORCE
+.PHONY: all corr_part-synth corr_part-floorplan corr_part-pdn corr_part-place xcor-synth clean test FORCE
 .DELETE_ON_ERROR:
 
 all: corr_part-place xcor-synth
@@ -77,6 +78,8 @@ $(eval $(call layout,corr_part,floorplan,$(BUILD)/corr_part/synth.v,$(CORR_PART_
 $(eval $(call layout,corr_part,pdn,$(BUILD)/corr_part/floorplan.odb,$(CORR_PART_SDC)))
 $(eval $(call layout,corr_part,place,$(BUILD)/corr_part/pdn.odb,$(CORR_PART_SDC)))
 
+$(BUILD)/corr_part/place.stamp: flow/lib/checks.tcl
+
 # PICTURES
 $(BUILD)/corr_part/picture.stamp: $(BUILD)/corr_part/place.odb flow/lib/picture.tcl tools/flow.mk FORCE
 	$(call stamp,$(PICTURE) $(PICTURE_FLAGS))
@@ -93,6 +96,105 @@ corr_part-place: $(BUILD)/corr_part/place.png
 # Each level's later stages and checks live beside its flow scripts.
 include flow/xcor/xcor.mk
 -include flow/corr_part/backend.mk
+include tools/equiv.mk
+include tools/sim.mk
+include scripts/checks.mk
+
+# PLACE STAGE CHECKS
+# The place stage must stop on each bad input, with the named check's
+# message in its log. A case's database is the partition's grid, spoilt by
+# the case's script where it has one.
+FLOW_SELFTEST = $(BUILD)/ci/flow-checks
+
+# $(1) case, $(2) message, $(3) constraints, $(4) script that spoils the database
+define expect_stage_failure
+	@rm -rf $(FLOW_SELFTEST)/$(1) && mkdir -p $(FLOW_SELFTEST)/$(1)
+	@cp $(BUILD)/corr_part/pdn.odb $(FLOW_SELFTEST)/$(1)/
+	$(if $(4),@BUILD_DIR=$(FLOW_SELFTEST)/$(1) SDC_FILE=$(CORR_PART_SDC) \
+	    $(PNR) $(PNR_FLAGS) $(4) > $(FLOW_SELFTEST)/$(1)/case.log 2>&1 || { tail -n 20 $(FLOW_SELFTEST)/$(1)/case.log; exit 1; })
+	@if BUILD_DIR=$(FLOW_SELFTEST)/$(1) NETLIST=$(BUILD)/corr_part/synth.v SDC_FILE=$(3) \
+	    $(PNR) $(PNR_FLAGS) flow/corr_part/place.tcl > $(FLOW_SELFTEST)/$(1)/place.log 2>&1; then \
+	    echo "$(1): the place stage passed a bad input"; exit 1; fi
+	@grep -E '$(2)' $(FLOW_SELFTEST)/$(1)/place.log || { tail -n 20 $(FLOW_SELFTEST)/$(1)/place.log; echo "$(1): no '$(2)' in the log"; exit 1; }
+endef
+
+$(FLOW_SELFTEST)/%.sdc: tests/cases/%.sed $(CORR_PART_SDC)
+	@mkdir -p $(@D)
+	sed -f $< $(CORR_PART_SDC) > $@
+	@! cmp -s $@ $(CORR_PART_SDC) || { echo "$<: changed nothing"; exit 1; }
+
+flow-checks-selftest: $(BUILD)/corr_part/pdn.odb $(BUILD)/corr_part/synth.v flow/corr_part/place.tcl flow/lib/checks.tcl \
+                      $(FLOW_SELFTEST)/sdc_port_typo.sdc $(FLOW_SELFTEST)/sdc_unconstrained_outputs.sdc
+	$(call expect_stage_failure,sdc_port_typo,constraints: [0-9]+ warnings,$(FLOW_SELFTEST)/sdc_port_typo.sdc)
+	$(call expect_stage_failure,sdc_unconstrained_outputs,check: unconstrained endpoints,$(FLOW_SELFTEST)/sdc_unconstrained_outputs.sdc)
+	$(call expect_stage_failure,macro_off_grid,check: [0-9]+ macro faults,$(CORR_PART_SDC),tests/cases/place_macro_off_grid.tcl)
+	$(call expect_stage_failure,supply_pin_open,check: [0-9]+ of [0-9]+ supply pins,$(CORR_PART_SDC),tests/cases/place_supply_pin_open.tcl)
+	@echo "place stage checks: every bad input stopped the stage"
+
+# CONTINUOUS INTEGRATION
+# Each step is a make target of its own, run in order whatever the others
+# gave, with its log in $(CI_DIR)/STEP.log.
+CI_DIR      = $(BUILD)/ci
+CI_STEPS    = function-xcor function-corr_part bench-time corr_part-place flow-checks-selftest equiv equiv-selftest \
+              early-corr_part early-xcor check-floorplan check-floorplan-selftest
+BENCH_LIMIT = 40
+
+# A run passes with exit 0, one of the given verdicts and no failed check.
+# $(1) configuration, $(2) options, $(3) out folder, $(4) verdicts
+define signoff_step
+	@mkdir -p $(dir $(3))
+	@echo "signoff run $(1) $(2) --out $(3)"
+	@signoff run $(1) $(2) -j $(THREADS) --out $(3) > $(3).log 2>&1; status=$$?; cat $(3).log; \
+	    verdict=$$(grep '^SIGNOFF ' $(3).log | tail -n 1); \
+	    if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -Eq '^SIGNOFF ($(4))\b' || grep -q '^FAIL' $(3).log; then \
+	        echo "not accepted: exit $$status, $${verdict:-no verdict}"; exit 1; fi
+endef
+
+ci-function-xcor:
+	$(call signoff_step,signoff/xcor.toml,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI_DIR)/xcor,PASS|PARTIAL|OPEN)
+
+# The top's draw of mutants spreads over every module, and only about a third
+# falls in the partition, so the partition draws its own as well.
+ci-function-corr_part:
+	$(call signoff_step,signoff/corr_part.toml,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI_DIR)/corr_part,PASS|PARTIAL|OPEN)
+
+# The bench is rerun for every mutant and every netlist, so all its runs
+# together must stay within $(BENCH_LIMIT) s.
+ci-bench-time:
+	@python3 -c 'import json, sys; seconds = json.load(open(sys.argv[1]))["figures"]["rtl_simulation_s"]; \
+	    limit = float(sys.argv[2]); verdict = "over" if seconds > limit else "within"; \
+	    print("bench runs %.1f s together, %s the limit of %g s" % (seconds, verdict, limit)); sys.exit(seconds > limit)' \
+	    $(CI_DIR)/xcor/report.json $(BENCH_LIMIT)
+
+ci-corr_part-place: corr_part-place
+ci-flow-checks-selftest: flow-checks-selftest
+ci-equiv: equiv
+ci-equiv-selftest: equiv-selftest
+ci-check-floorplan: check-floorplan
+ci-check-floorplan-selftest: check-floorplan-selftest
+
+ci-early-corr_part: $(BUILD)/corr_part/place.odb
+	$(call signoff_step,signoff/corr_part.toml,--early $(BUILD)/corr_part/place.def,$(CI_DIR)/corr_part.early,PARTIAL)
+
+ci-early-xcor: $(BUILD)/xcor/place.odb
+	$(call signoff_step,signoff/xcor.toml,--early $(BUILD)/xcor/place.def,$(CI_DIR)/xcor.early,PARTIAL)
+
+test:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1 < /dev/null; then \
+	        passed=$$((passed + 1)); verdict=pass; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; tail -n 20 $(CI_DIR)/$$step.log | sed 's/^/    /'; \
+	    fi; \
+	    printf '%-5s %-26s %5d s\n' $$verdict $$step $$(($$(date +%s) - start)); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: flow-checks-selftest $(addprefix ci-,$(CI_STEPS))
 
 clean:
-	rm -rf $(BUILD)/corr_part $(BUILD)/xcor
+	rm -rf $(BUILD)/corr_part $(BUILD)/xcor $(BUILD)/ci

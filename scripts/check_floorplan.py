@@ -59,7 +59,7 @@ PLAN = {
 TOP_PORT_EDGES = [("sa_", "west channel"), ("sb_", "south"), ("res_", "notch"),
                   ("core_", "north corridor"), ("ring_", "north corridor"), ("scan_", "north corridor")]
 NORTH_PORTS = 2 + 22 + 19        # core, ring and scan ports that run south over the partitions
-TM1_PITCH = 3.28
+TM1_PITCH = 2.28                 # um, the platform's TopMetal1 track pitch
 
 
 class Unreadable(Exception):
@@ -704,10 +704,16 @@ def main():
     args = parser.parse_args()
 
     plan = PLAN[args.level]
-    kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
-    lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
-            os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
-    srams = lambda cells: [os.path.join(kit, "sg13g2_sram", "lef", f"{c}.lef") for c in cells]
+    # The flow platform's views, as the layout and sign-off read them, and
+    # the kit's for the SRAM types that the platform lacks.
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lef")
+    kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    lefs = [os.path.join(platform, "sg13g2_tech.lef"), os.path.join(platform, "sg13g2_stdcell.lef")]
+
+    def srams(cells):
+        paths = [os.path.join(platform, f"{cell}.lef") for cell in cells]
+        return [path if os.path.isfile(path) else os.path.join(kit, f"{cell}.lef") for cell, path in zip(cells, paths)]
+
     report = Report()
     try:
         settings = read_settings(args.flow, args.settings)

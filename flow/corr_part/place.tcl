@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_lib/checks.tcl
 
 open_stage pdn
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdfbbp_1}
@@ -39,4 +40,11 @@ check_placement
 estimate_parasitics -placement
 report_stage place
 summarize_stage place
+
+# CHECKS
+check_constrained
+check_macros
+check_supplies VDD VSS
+
 save_stage place
+write_verilog $build_dir/place.v

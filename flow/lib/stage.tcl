@@ -1,17 +1,48 @@
-proc read_views {} {
+# Each corner's Liberty lies beside the slow corner's under the kit's names.
+# The SRAMs' fast views are at -55 C where the cells' are at -40 C.
+set corner_names {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m*C}
+
+proc corner_libs {corner} {
+    if {$corner eq "slow"} { return $::slow_libs }
+    lmap lib $::slow_libs {
+        set suffix "_${corner}_[dict get $::corner_names $corner].lib"
+        if {![regsub {_slow_1p08V_125C\.lib$} $lib $suffix pattern]} { error "$lib is not named by its corner" }
+        set found [glob -nocomplain $pattern]
+        if {[llength $found] != 1} { error "no single $corner view for $lib: $found" }
+        lindex $found 0
+    }
+}
+
+# With one corner the session's libraries serve it unnamed; with several,
+# each corner is named and timing repair works on all of them together.
+proc read_views {{corners slow}} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     foreach lef $::macro_lefs { read_lef $lef }
-    foreach lib $::slow_libs { read_liberty $lib }
+    if {[llength $corners] == 1} {
+        foreach lib [corner_libs $corners] { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+    }
 }
 
+# A warning while the constraints are read, such as a name that matches
+# nothing, fails the stage, because the constraint would otherwise be lost.
 proc read_constraints {} {
-    read_sdc $::sdc_file
+    utl::teeStringBegin
+    set failed [catch {read_sdc $::sdc_file} message]
+    set text [utl::teeStringEnd]
+    if {$failed} { error "constraints: $message" }
+    set warnings [regexp -all -line {^\[WARNING } $text]
+    if {$warnings} { error "constraints: $warnings warnings while reading $::sdc_file" }
     source $::rc_file
 }
 
-proc open_stage {stage} {
-    read_views
+proc open_stage {stage {corners slow}} {
+    read_views $corners
     read_db $::build_dir/$stage.odb
     read_constraints
     set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -1,0 +1,1 @@
+s/pair_bin ctl_clear/pair_bim ctl_clear/

@@ -1,0 +1,1 @@
+/^set_output_delay .*part_outputs$/d
