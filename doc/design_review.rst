@@ -3,22 +3,25 @@ Cuttack-XCOR design review
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone. Concrete cases were worked through it and its budgets recomputed,
-and each finding below is a case that failed. The
-plan was then fixed as listed, and no requirement was eased. A second review
-covered run control and resets, and its fixes are now part of Cuttack-XCOR
-interface (sections Run control, Requests that meet, Resets and Register
-ring).
+and each finding below is a case that failed. The plan was then fixed as
+listed, and no requirement was eased. A second review covered run control and
+resets, and its fixes are now part of Cuttack-XCOR interface (sections Run
+control, Requests that meet, Resets and Register ring).
 
-Each serious finding has a covering test. Bench checks are named as a run of
-the top-level testbench and a check within it. Layout findings are covered by
-a run of the flow.
+Each serious finding has a covering test. A testbench check is named by the
+run that holds it (the ``+test`` plusarg of the top-level testbench) and by
+the prefix of the message that it prints. A check made through the run
+comparison prints its message on every run, with the cause and frame count,
+and every other check prints only when it fails. Layout findings name the make
+target or the row of the run table that covers them, or say that no run has
+covered them yet.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 30 8 27 30
 
    * - id
      - failing case
@@ -33,8 +36,9 @@ First review
      - Arm only in a gap where both ``fval`` are low (refined by S2). The core
        checks that the two sides' frame ends stay within the pairing window
        and ends the run with PAIRING otherwise.
-     - bench run arming, check arm_offset_sweep; bench run errors, check
-       pairing_skewed_frame
+     - Run ``arming``, check "R1: B offset" (B offset by 0 and +-50 ns, the
+       clear swept across the gap start, both sides must start on the same
+       frame). Run ``errors``, check "R1: B misses a frame" (cause PAIRING).
    * - R2
      - A core reset alone between runs leaves the write pointers at 6 against
        a release pointer of 0, so the next run overruns and issues old slots.
@@ -46,8 +50,12 @@ First review
        read only while its side reports armed. Both sides disarm after frame
        N - 1. Errors count only while armed, and a reset of a domain while
        armed ends the run. Bin parity counts from the run's first frame.
-     - bench run resets_mid, check reset_then_clean_run; bench run
-       backtoback, check streaming_through_drain
+     - Run ``resets``, checks "R2: clean run after a core reset between
+       runs", "R2: sensor A reset in mid-run", "R2: sensor B reset in
+       mid-run" and "R2: ring reset in mid-run". Run ``sweep``, check
+       "sweep: sensor A reset" (at steps of 10 ns across a frame end). Run
+       ``traffic``, check "R7: traffic run" (back-to-back runs with the
+       sensors streaming through the drain).
    * - R3
      - ``ring_rst_n`` clears the request and the payload while the core's
        first synchronizer stage already holds the request. One cycle later the
@@ -55,7 +63,9 @@ First review
      - serious
      - The payload registers have no reset and load only while the handshake
        is idle.
-     - bench run ring, check ring_reset_each_cycle
+     - Run ``ring``, checks "R3: ring reset at byte", "R3: ring reset" (N
+       cycles into a MAP write) and "R3: MAP word 0 after a ring reset", for
+       a reset in each ring cycle of a map write.
    * - R4
      - The four-phase crossing takes about 6 ring cycles. A shorter packet sent
        back to back overwrites the single holding register, and the ring has
@@ -64,7 +74,9 @@ First review
      - Fixed 8-byte packets and a handshake that completes within 7 ring
        cycles. Map read-back goes through a staging register. The interface
        states the packet rate.
-     - bench run ring, check back_to_back_writes
+     - Run ``ring``, checks "R4: back-to-back FETCH of FRAMES", "R4: FRAMES"
+       (after back-to-back writes) and "R4: MAP word" (256 back-to-back map
+       writes read back).
    * - R5
      - Settings were refused during a run, ABORT included. With N = 65,536 and
        the sensors stopped at frame 100, only ``core_rst_n`` ends the run, and
@@ -72,7 +84,9 @@ First review
      - serious
      - ABORT and status reads are accepted at any time. Other writes during a
        run are acknowledged, dropped and flagged.
-     - bench run abort, check abort_stopped_sensors
+     - Run ``abort``, checks "R5: waiting for frames that never come", "R5:
+       ABORT after the sensors stop" and "R5: after ABORT". Run ``traffic``,
+       check "traffic: drops in a run".
    * - R6
      - A cut at y = 2,100 um in the channel beside the notch crosses 39
        north-edge nets and 68 partition nets against about 54 usable vertical
@@ -82,7 +96,10 @@ First review
        the lower east edge, so only ``u_part3``'s nets use the channel.
        North-edge nets run on TopMetal1 over the partitions' macro-free east
        ends and on TopMetal2. The floorplan check counts tracks at each cut.
-     - run: top global route
+     - Floorplan check (``make check-floorplan``, lines ``channels``,
+       ``tracks-lane`` and ``tracks-chan``), run floorplan-1 of the run
+       table. Top global route (``make xcor-route``), record Top level clock
+       trees and routing: no overflow in its last run.
    * - R7
      - With the level-1 read on odd frames only, an unconditional level-1
        write at a+4 copies the level-0 record into the level-1 record on every
@@ -90,14 +107,19 @@ First review
      - minor
      - The level-1 record is read and written on odd frames only. The bin
        partial stays in the level-0 record.
-     - bench run lengths, check level1_odd_even
+     - Run ``traffic``, check "R7: traffic run" (runs of 1 to 5 frames
+       compared word for word with the model). Run ``workload``, check
+       "workload" (24 frames).
    * - R8
      - The alignment buffers read in 6.56 to 6.86 ns at slow, not 5.2 ns. That
        leaves 0.8 ns on the m+2 to m+3 path before any early-clock credit.
      - minor
      - Budget 6.9 ns, clock these macros early and register their outputs at
        the pins.
-     - run: sign-off timing, slow/typical/fast, both modes
+     - Sign-off timing of the routed top (slow setup, fast hold, both
+       modes), record Top level clock trees and routing. Typical corner and
+       flat timing across the hierarchy (``make check-flat-timing``): not
+       run yet.
    * - R9
      - SRAM input hold reaches 1.16 ns at slow at 0.35 ns clock slew and
        about 0.5 ns at fast. The kit's fast SRAM views are at -55 C, not
@@ -106,14 +128,19 @@ First review
      - The clock offset of each macro type is sized from the hold tables at
        the tree's slew (Cuttack-XCOR plan, section Clocking). The documents
        state the -55 C views.
-     - run: sign-off timing, slow/typical/fast, both modes
+     - Records Early SRAM clock in the partition and Top level clock trees
+       and routing (SRAM clock offsets and hold cells of both levels, fast
+       hold of the top).
+       Clock-tree check (``make check-clock-tree``) and hold at typical:
+       not run yet.
    * - R10
      - The plan's 48% top utilization divided by die area, while the limit is
        on core area.
      - minor
-     - The flat figure over the L's core area (50%) is the one that counts,
-       with the top region's own density (36%) recorded beside it.
-     - run: utilization check
+     - The flat figure over the L's core area is the one that counts, with
+       the top region's own density recorded beside it.
+     - Floorplan check (``make check-floorplan``, line ``utilization``), run
+       floorplan-1 of the run table: 49.0% flat, top region 34.2%.
    * - R11
      - A ring packet or sensor frame that starts in the first cycles after a
        reset ends is dropped while the reset synchronizer still holds the
@@ -121,20 +148,24 @@ First review
      - minor
      - The interface states, for each reset, when its port accepts again. The
        first-access test uses that point.
-     - bench run resets_mid, check first_access_after_reset
+     - Run ``resets``, checks "R11: WRITE on the first edge after a core
+       reset", "R11: START right after a sensor A reset" (and B) and "R11:
+       FETCH on the third edge after a ring reset". Run ``ring``, check
+       "second review 3: WRITE on the third edge after a ring reset".
    * - R12
      - A slot is released only after it is processed, so a sensor can lead by
        about 2.5 frames at 200,000 frames/s before it overruns, not by 4.
      - minor
      - The interface states the tolerated lead (see I1).
-     - bench run errors, check lead_at_limit
+     - Run ``errors``, checks "R12: A leads by 290 cycles" and "R12: B leads
+       by 310 cycles".
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 30 8 27 30
 
    * - id
      - failing case
@@ -149,22 +180,28 @@ Second review
      - Flops that drive macro pins have no asynchronous reset. Their enables
        are reset synchronously from the synchronized reset. The map keeps its
        contents through every reset.
-     - bench run resets_mid, check map_after_core_reset (the simulator cannot
-       show the corruption itself)
+     - Run ``resets``, check "second review 1: same map after a core reset
+       in mid-run". Run ``sweep``, check "sweep: MAP word 0 after a core
+       reset in a MAP write". The simulator cannot show the corruption
+       itself, so these checks only show that the map keeps its contents.
    * - S2
      - A START that arms late in a frame gap can arm the two sides on
        different frames.
      - serious
      - The core arms only when it observes the second ``fval`` fall of a gap.
        A common gap of at least 200 ns is required.
-     - bench run arming, check late_gap_arm
+     - Run ``arming``, check "second review 2: clear ends" (60 and 300 ns
+       before ``fval`` rises, no arming in that gap).
    * - S3
      - A ring reset in the middle of forwarding joins the head of one packet
        to the tail of the next, and the next node takes it as a write.
      - serious
      - After a ring reset the node forwards nothing until a byte with
        ``sop``. A byte with ``sop`` discards an incomplete packet.
-     - bench run ring, check no_spliced_packet
+     - Run ``ring``, check "second review 3: WRITE on the third edge after a
+       ring reset" (a reset at each byte of a forwarded packet), with the
+       ring monitor's check "ring: ring_out completed a packet that a ring
+       reset had cut".
    * - S4
      - While only the core is in reset, ring writes are lost or replayed
        afterwards, and a START taken just before a core reset starts a run
@@ -173,8 +210,9 @@ Second review
      - ``core_ready`` is synchronized into ``ring_clk``. While it is low the
        node clears any pending request, drops WRITE and FETCH and sets
        ``core_dropped``. Every reset is at least 200 ns long.
-     - bench run resets_min, check core_reset_drops_ring_writes; bench run
-       resets_mid, check no_start_after_core_reset
+     - Run ``resets``, checks "core reset: node status" and "second review
+       4: START". Run ``sweep``, checks "sweep: core reset at step" (a
+       FRAMES write is never replayed) and "second review 4: START at step".
    * - S5
      - It was not defined whether the drain belongs to the run, so a START
        could clear results that had not yet been drained.
@@ -182,8 +220,10 @@ Second review
      - The block is busy from START until the last result word is
        transferred. START, settings and map writes are dropped and flagged
        until then. ABORT during the drain has no effect.
-     - bench run abort, check start_during_drain; bench run abort, check
-       abort_during_drain
+     - Run ``traffic``, checks "R7: traffic run" (START, ABORT and writes
+       sent in the drain), "traffic: STATUS", "traffic: FRAMES after a run"
+       and "traffic: MAP written in a run". Run ``abort``, check "ABORT in
+       the drain".
    * - S6
      - An early end had no defined frame count or stopping point, and a core
        reset during a run had no defined result.
@@ -191,15 +231,16 @@ Second review
      - The core finishes the frame being issued and drains, with the
        completed-frame count in the header. A core reset discards the run and
        drains nothing.
-     - bench run abort, check early_end_frame_count; bench run resets_mid,
-       check core_reset_no_stream
+     - Run ``abort``, check "second review 6: ABORT in mid-issue". Run
+       ``resets``, checks "core reset in mid-run" and "second review 6: core
+       reset in the drain".
 
 Found while writing the interface
 ---------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 30 8 27 30
 
    * - id
      - failing case
@@ -214,5 +255,5 @@ Found while writing the interface
      - The interface states the pairing window of 300 cycles (2.5 us) as the
        tolerated lead. An overrun remains only for a sensor that outruns the
        block's processing.
-     - bench run errors, check lead_at_limit; bench run errors, check
-       lead_beyond_limit
+     - Run ``errors``, checks "R12: A leads by 290 cycles", "R12: B leads by
+       310 cycles", "overrun on A" and "overrun on B".

@@ -6,39 +6,63 @@ pixel buses of sensors A and B, is set up over the register ring, and returns
 its results on a 32-bit valid/ready port to the serializer. It is delivered as
 one hard block in IHP SG13G2, routed up to TopMetal2. Its outline is an L
 whose northeast notch (30% of the width by 40% of the height) holds the
-serializer. The planned bounding box is 2,600 x 3,150 um with a 780 x 1,260 um
-notch. Both are estimates and move with the partitions' measured size.
+serializer. The bounding box is 2,505.60 x 3,054.24 um and the notch
+751.68 x 1,220.94 um, with its west edge at x = 1,753.92 um and its south edge
+at y = 1,833.30 um (top floorplan, run floorplan-1).
 
-The behaviour at the ports is specified in Cuttack-XCOR interface. The figures
-in this note are planned values until the layout measures them.
+The behaviour at the ports is specified in Cuttack-XCOR interface. Figures
+that the layout has not yet measured are marked as estimates.
 
 Hand-off views
 --------------
+
+Every view is to be built by make from a clean checkout. So far the top's
+layout stages end in its routed and filled database, from which the GDS is
+streamed, and the GDS is the only one of the block's own views with a target.
+The partition's views are built as well, since the top's layout and sign-off
+read them.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - content
+     - built by
+     - status
    * - GDS
-     - the merged layout, the kit's cells and SRAMs included
+     - the merged layout, the kit's cells, the SRAMs and the partition's GDS
+       included
+     - ``make build/xcor/final.gds``, also needed by ``make xcor-signoff``
+     - built from the last routed top (record Top level clock trees and
+       routing), DRC and LVS not run yet
    * - LEF
      - the abstract, with pins, obstructions up to TopMetal2 and the L given
        as OVERLAP shapes, so that the notch stays free on every layer
-       (planned, to be confirmed with the chip's placer)
+     - no target yet
+     - not built
    * - Liberty
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - no target yet
+     - not built
    * - netlist
      - Verilog, the top's cells and four instances of ``corr_part``, scan
        inserted
+     - no target yet
+     - not built
    * - SPEF
      - extracted parasitics, maximum RC for slow, minimum RC for fast, and
        typical
+     - no target yet
+     - not built
    * - SDC
      - the ``func`` and ``shift`` modes, with the port budgets below
-
-The views are to be built by make from a clean checkout, and none has been
-built yet.
+     - ``constraints/xcor_func.sdc``, ``constraints/xcor_shift.sdc``, no
+       build step
+     - exist
+   * - partition views
+     - ``corr_part`` abstract, GDS and Liberty (slow, typical, fast)
+     - ``make corr_part-views``, into ``build/corr_part/views/``
+     - built from the routed partition
 
 The kit's SRAM fast views are characterized at 1.32 V and -55 C, not -40 C.
 The block's fast Liberty and fast timing therefore combine cells at -40 C with
@@ -53,21 +77,49 @@ Pins
 
    * - edge
      - ports
+     - position and layers
    * - west, at the channel between ``u_part0`` and ``u_part1``
      - ``sa_clk``, ``sa_rst_n``, ``sa_data[15:0]``, ``sa_fval``, ``sa_lval``
-   * - south, under the region below the notch
+     - y = 761.88 to 777.84 um, Metal3 and Metal5
+   * - south, west of the alignment buffers
      - ``sb_clk``, ``sb_rst_n``, ``sb_data[15:0]``, ``sb_fval``, ``sb_lval``
-   * - notch, inner edges
+     - x = 1,742.40 to 1,760.64 um, Metal2 and Metal4
+   * - notch, south-facing edge
      - ``res_data[31:0]``, ``res_last``, ``res_valid``, ``res_ready``
+     - x = 2,087.04 to 2,152.32 um, Metal2 and Metal4
    * - north, west of the notch
      - ``core_clk``, ``core_rst_n``, ``ring_*``, ``scan_*``
+     - x = 1,585.88 to 1,723.64 um, TopMetal1
 
-The result port faces the serializer across the notch. The planned order
-along the notch's inner edges, starting at the east end of the south-facing
-edge, is ``res_data[31]`` down to ``res_data[0]``, then ``res_last``,
-``res_valid`` and ``res_ready`` nearest the inner corner. The exact positions,
-pitch and layers are read from the layout and given with the LEF, and the
-serializer's owner should take them from there.
+The result port faces the serializer across the notch's south-facing edge. Its
+35 pins lie in one row centred on that edge, at 1.92 um pitch, with the layers
+alternating between Metal2 and Metal4. Each pin is 0.2 um wide and 1.0 um long,
+centred at y = 1,832.50 um, so it ends 0.3 um short of the notch. Since the
+block's die is the L's bounding box, these pins lie inside it rather than on
+its boundary. The west-facing edge of the notch carries no pins. From west to
+east the order is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - x of pin centre (um)
+     - layer
+   * - ``res_valid``
+     - 2,087.04
+     - Metal2
+   * - ``res_ready``
+     - 2,088.96
+     - Metal4
+   * - ``res_last``
+     - 2,090.88
+     - Metal2
+   * - ``res_data[0]`` to ``res_data[31]``
+     - 2,092.80 + 1.92 n for ``res_data[n]``, up to 2,152.32
+     - Metal4 for even n, Metal2 for odd n
+
+These positions are read from the routed top's DEF and are fixed by its
+floorplan. They will also be in the LEF once it is built.
 
 Clocks
 ------

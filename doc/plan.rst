@@ -11,9 +11,9 @@ Crossing both directions cancels each sensor's afterpulsing. Results drain
 through a 32-bit valid/ready port between runs. What is seen at the ports and
 registers is in Cuttack-XCOR interface. This note covers how we build it.
 
-Sizes, budgets and counts below that the requirements do not fix are
-estimates, marked as such, until the first synthesis and layout replace them.
-Figures read from the kit's Liberty say so.
+A measured figure below names the run, record or report that it comes from.
+Every other size, budget and count that the requirements do not fix is an
+estimate and is marked as one. Figures read from the kit's Liberty say so.
 
 Levels
 ------
@@ -27,24 +27,28 @@ four times.
    * - level
      - module
      - instances
-     - planned cells
+     - cells at synthesis (estimate)
      - macros
    * - top
      - ``xcor``
      - 1
-     - 10,000
+     - 3,592 (10,000)
      - ``u_buf_a``, ``u_buf_b`` (RM_IHPSG13_2P_512x32_c2_bm_bist),
        ``u_map`` (RM_IHPSG13_1P_256x32_c2_bm_bist)
    * - partition
      - ``corr_part``
      - 4 (``u_part0`` to ``u_part3``)
-     - 18,000 each
+     - 18,294 each (18,000)
      - ``u_mem0`` to ``u_mem3`` (RM_IHPSG13_1P_256x64_c2_bm_bist)
 
-The size parameter is ``LAGS``, the lags per level. We plan 8, and 6 to 10 are
-accepted. A partition has 2 x ``LAGS`` - 1 multipliers and two banks of as many
-40-bit accumulators, one bank per level. ``LAGS`` is set after the first
-synthesis to bring the partition closest to 18,000 cells.
+The size parameter is ``LAGS``, the lags per level, and 6 to 10 are accepted.
+We set it to 10 from the first synthesis of the partition, which gave 14,634,
+16,732 and 18,294 cells at ``LAGS`` = 8, 9 and 10 (record Partition sizing by
+LAGS). At 10 the partition is closest to 18,000 cells. It has 2 x ``LAGS`` - 1
+= 19 multipliers and two banks of 19 40-bit accumulators, one bank per level.
+
+The top's own logic came to 3,592 cells (70,603 um2) at synthesis, well under
+the 10,000 of the estimate. Nothing was added to make up the difference.
 
 Clocks and modes
 ----------------
@@ -109,21 +113,15 @@ free.
 Arming
 ~~~~~~
 
-The core arms both sides when it sees the second ``fval`` fall of a common gap
-and never later in that gap. Arming clears both write pointers and the
-release pointer, so every run starts with empty buffers. A side reports armed
-only after its cleared pointer has had time to cross, and the core reads a
-side's pointer only while that side reports armed. Both sides are disarmed
-once frame N - 1 has finished on both. From the gap to the armed capture
-logic, ``fval`` crosses into ``core_clk`` and the arm crosses back, about 65 ns
-at most (estimate). The common gap that Cuttack-XCOR interface, section Sensor
-ports, requires covers that with room to spare.
+Arming follows Cuttack-XCOR interface, section Run control. A side reports
+armed only after its cleared pointer has had time to cross, and the core reads
+a side's pointer only while that side reports armed. From the gap to the armed
+capture logic, ``fval`` crosses into ``core_clk`` and the arm crosses back,
+about 65 ns at most (estimate), well inside the 200 ns common gap.
 
-The core compares the two sides' end of each frame and ends the run with
-PAIRING beyond the tolerated lead of Cuttack-XCOR interface, section Run
-control. That check fires long before a leading sensor could fill its four
-slots (about 2.5 frames at 200,000 frames/s). The tolerated lead is therefore
-the pairing window and not the slot count.
+The pairing check ends a run long before a leading sensor could fill its four
+slots (about 2.5 frames at 200,000 frames/s), so the tolerated lead is the
+pairing window and not the slot count.
 
 Pairing and issue
 ~~~~~~~~~~~~~~~~~
@@ -131,9 +129,8 @@ Pairing and issue
 The core starts frame n once both write pointers show it finished. Slot k
 (0 to 511) of the frame carries A pixel 128 (k mod 4) + k / 4, so consecutive
 pairs go to partitions 0, 1, 2 and 3 in turn, and partition r receives its
-pixels in local order k / 4. The map word holds two 16-bit entries, and bits
-8:0 of an entry give the B pixel. Counted from the edge m at which the map is
-read:
+pixels in local order k / 4. Bits 8:0 of a map entry give the B pixel.
+Counted from the edge m at which the map is read:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +155,7 @@ read:
 
 After the last pair the core releases the slot on both sides. ``pair_bin`` is
 1 on odd frames of the run. We expect ``frame_cycles`` of about 516 (estimate)
-against the limit of 600.
+against the limit of 600. The workload run of the testbench measures it.
 
 Partition schedule
 ~~~~~~~~~~~~~~~~~~
@@ -208,7 +205,8 @@ sits in one column for both sensors, and the two multipliers of that lag are
 placed in that column of the band.
 
 Every history field is 9 bits wide. Level 0 stores 8-bit counts with bit 8 at
-zero, and level 1 stores 9-bit bins. For ``LAGS`` = 8:
+zero, and level 1 stores 9-bit bins. At ``LAGS`` = 10 a half uses 114 of its
+128 bits:
 
 .. list-table::
    :header-rows: 1
@@ -218,27 +216,23 @@ zero, and level 1 stores 9-bit bins. For ``LAGS`` = 8:
    * - 8:0
      - history of lag 1 (count of frame t - 1)
    * - 9 tau - 1 : 9 tau - 9
-     - history of lag tau, up to 62:54 for tau = 7
-   * - 86:63
+     - history of lag tau, up to 80:72 for tau = 9
+   * - 104:81
      - 24-bit sum
-   * - 95:87
+   * - 113:105
      - 9-bit bin partial (read from the level-0 record only)
-   * - 127:96
+   * - 127:114
      - unused, written as zero
-
-In general the history takes bits 9 (``LAGS`` - 1) - 1 : 0, followed by the sum
-and the partial. At ``LAGS`` = 10 that is 81 + 24 + 9 = 114 bits (history
-80:0, sum 104:81, partial 113:105), which still fits the 128 bits of a half.
 
 Multipliers and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The products are A(t) x B(t - tau) for tau = 0 to ``LAGS`` - 1 and
-B(t) x A(t - tau) for tau = 1 to ``LAGS`` - 1, 15 at ``LAGS`` = 8. Each is an
-unsigned 9 x 9 multiply in radix-4 Booth form. The operand is zero-extended to
-10 bits, which gives five partial products. The multipliers serve level 0 and
-level 1 on alternate cycles. Each accumulator has a one-cycle 40-bit add with a
-clear mux. Runs are at most 65,536 frames, so the widths hold:
+The products are A(t) x B(t - tau) for tau = 0 to 9 and B(t) x A(t - tau) for
+tau = 1 to 9, 19 in all. Each is an unsigned 9 x 9 multiply in radix-4 Booth
+form. The operand is zero-extended to 10 bits, which gives five partial
+products. The multipliers serve level 0 and level 1 on alternate cycles. Each
+of the 2 x 19 accumulators has a one-cycle 40-bit add with a clear mux. Runs
+are at most 65,536 frames, so the widths hold:
 
 .. list-table::
    :header-rows: 1
@@ -274,12 +268,13 @@ so a longer run or a wider count would need wider fields.
 Run, drain and ring
 ~~~~~~~~~~~~~~~~~~~
 
-Run control, the ring, the causes and the result stream are specified in
-Cuttack-XCOR interface. On START the core pulses ``ctl_clear`` and each
-partition writes zero to its 256 record addresses and clears its accumulators
-in 256 cycles. The drain has no deadline, so each partition streams its words
-as bytes over ``drain_data[7:0]`` and the top packs four bytes into a result
-word. The narrow drain bus keeps the partition at 51 pins (see Floorplan).
+On START the core pulses ``ctl_clear``, and each partition writes zero to its
+256 record addresses and clears its accumulators in 256 cycles. The result
+stream is 2,354 words, the 2-word header and 588 words from each partition
+(4 x 19 accumulator words and 512 pixel sums). The drain has no deadline, so
+each partition streams its words as bytes over ``drain_data[7:0]`` and the top
+packs four bytes into a result word. The narrow drain bus keeps the partition
+at 51 pins (see Floorplan).
 
 The ring node retimes ``ring_in_*`` to ``ring_out_*`` through one register and
 crosses each WRITE or FETCH to ``core_clk`` by a four-phase handshake that
@@ -299,7 +294,9 @@ The outline is an L. The serializer takes the northeast notch, 30% of the width
 by 40% of the height. The partitions fill the west 70% of the width over the
 full height as four horizontal slabs, ``u_part0`` at the south, and the top's
 logic and its three SRAMs fill the region under the notch. The outline thus
-follows from the partition's size.
+follows from the partition's size, and the top floorplan derives it from the
+partition's abstract. The figures below are from the partition and top
+floorplan logs of runs place-1 and floorplan-1.
 
 .. list-table::
    :header-rows: 1
@@ -307,53 +304,60 @@ follows from the partition's size.
    * - item
      - derivation
      - size
-   * - partition cells (estimate)
-     - 18,000 cells at about 20 um2
-     - 0.360 mm2
-   * - partition macros
-     - 4 x 784.48 x 118.78 um
-     - 0.373 mm2
-   * - partition
-     - 0.733 mm2 at 54%
-     - 1,780 x 762 um (1.356 mm2)
-   * - partition column
-     - 4 x 762 + 3 x 20 um channels, 20 um edge margin
-     - 1,820 x 3,150 um
-   * - bounding box
-     - column is 70% of the width
-     - 2,600 x 3,150 um
+   * - partition core
+     - 298,407 um2 of cells (scan flops counted) and 4 x 784.48 x 118.78 um
+       of macros at 54%, two macros wide plus the east end
+     - 1,709.28 x 729.54 um
+   * - partition die
+     - core and a margin of one row and five sites
+     - 1,714.08 x 737.10 um
+   * - slab pitch
+     - partition height and a channel of at most 20 um, on the 0.42 um grid
+     - 756.84 um (channel 19.74 um)
+   * - column
+     - 4 x 737.10 + 3 x 19.74 um, rounded up to whole rows
+     - core height 3,008.88 um
+   * - notch west edge
+     - 20.16 um margin, partition and a 19.68 um channel
+     - x = 1,753.92 um
+   * - die
+     - notch west edge at 70% of the width, 22.68 um margin north and south
+     - 2,505.60 x 3,054.24 um
    * - notch
-     - 30% x 2,600 and 40% x 3,150
-     - 780 x 1,260 um
+     - 30% x 40%, its south edge on a row boundary
+     - 751.68 x 1,220.94 um, south edge at y = 1,833.30 um
    * - top region
-     - under the notch
-     - 800 x 1,890 um
+     - from the partitions' east edge to the core's, under the notch
+     - 751.20 x 1,810.62 um (1.360 mm2)
 
-The partition's width is set by two macros side by side (1,569 um) plus a
-macro-free east end of about 190 um for control, drain and ports. Its height
-follows from the area. The slabs sit at y = 20, 802, 1,584 and 2,366 um, with
-20 um channels between them. A 20 um channel also runs between the partitions'
-east edges (x = 1,800 um) and the notch's west-facing edge.
+The partition's width is set by two macros side by side with their 10 um halos
+(1,589 um of core) and an east end of at least 120 um for control, drain and
+ports. Its height follows from the area, which leaves a 492 um band between
+the macro rows. The slabs sit at y = 22.68, 779.52, 1,536.36 and 2,293.20 um,
+and their east edges at x = 1,734.24 um.
 
 Partition
 ~~~~~~~~~
 
 ``u_mem0`` and ``u_mem1`` are placed along the north edge in R0, so their pins
 face south. ``u_mem2`` and ``u_mem3`` are placed along the south edge in MX,
-pins facing north. The datapath band, about 500 um high, lies between the two
-rows, with the multipliers of each lag in the column of its history bits. The
-control and drain logic sit at the east end beside the ports. Every partition
-pin is on the lower part of the east edge.
+pins facing north. The datapath band lies between the two rows, with the
+multipliers of each lag in the column of its history bits. The control and
+drain logic sit at the east end beside the ports. Every partition pin is on
+the lower 40% of the east edge.
 
 Top region
 ~~~~~~~~~~
 
-From the south: ``u_buf_b`` along the south edge in MX (pins north), the issue
-band, ``u_map`` in R0 (pins south, toward the B buffer's address registers),
-and ``u_buf_a`` in R0 (pins south). The macros are placed against the region's
-east side, which leaves a strip of about 90 um on the west for the output
-stages and drain receivers facing ``u_part0`` to ``u_part2``. The run control,
-drain packer, result port and ring node sit at the north end, below the notch.
+The SRAMs form a column 15 um from the region's east edge. From the south,
+``u_buf_b`` is placed in MX (pins north, y = 37.80 um), ``u_map`` in R0
+(pins south, toward the B buffer's address registers, y = 408.24 um) and
+``u_buf_a`` in R0 (pins south, y = 680.40 um), with bands of about 150 um
+between them. The bands hold the registers at the macro pins and the issue
+pipeline. West of the column a gap of about 35 um, the channel beside the
+notch included, takes ``u_part0``'s nets and the sensor B bus. The region
+above ``u_buf_a``, from y = 900 um to the notch, holds no macro and takes the
+rest of the top's logic.
 
 Pins
 ~~~~
@@ -364,18 +368,19 @@ Pins
    * - edge
      - ports
    * - west, at the channel between ``u_part0`` and ``u_part1``
-     - ``sa_*``
-   * - south, under the top region
-     - ``sb_*``
-   * - notch, inner edges
-     - ``res_*``
-   * - north, west of the notch
-     - ``core_*``, ``ring_*``, ``scan_*``
+     - ``sa_*`` (Metal3 and Metal5)
+   * - south, in the gap west of ``u_buf_b``
+     - ``sb_*`` (Metal2 and Metal4)
+   * - notch, south-facing edge
+     - ``res_*`` (Metal2 and Metal4, order in Cuttack-XCOR integration
+       notes, section Pins)
+   * - north, over the partitions' east ends
+     - ``core_*``, ``ring_*``, ``scan_*`` (TopMetal1 at 3.28 um pitch)
    * - partition, lower east edge
      - all 51 partition ports
 
 Sensor A's bus and clock run east in the channel between ``u_part0`` and
-``u_part1`` (about 1,780 um) to the top region. ``u_part0`` to ``u_part2`` face
+``u_part1`` (about 1,714 um) to the top region. ``u_part0`` to ``u_part2`` face
 the top region directly. Only ``u_part3``'s 51 nets run about 500 um down the
 channel beside the notch, with repeaters in it.
 
@@ -384,9 +389,12 @@ Channels and the TopMetal1 corridor
 
 The north-edge nets run over ``u_part3`` and ``u_part2`` on TopMetal1 in a
 corridor above the partitions' macro-free east ends, and on TopMetal2. The
-partition keeps that end free of TopMetal1. We count tracks against nets at
-each cut (Metal2 and Metal4 at 0.48 um pitch, Metal3 and Metal5 at 0.42 um,
-TopMetal1 at 3.28 um).
+partition keeps that end free of TopMetal1, which leaves a corridor from
+x = 1,574.56 to 1,734.24 um (159.68 um, top floorplan log). The platform's own
+TopMetal1 pitch of 2.28 um is below the layer's width plus spacing, so the top
+floorplan lays the TopMetal1 tracks at the kit's 3.28 um pitch. We count tracks
+against nets at each cut (Metal2 and Metal4 at 0.48 um pitch, Metal3 and Metal5
+at 0.42 um).
 
 .. list-table::
    :header-rows: 1
@@ -394,24 +402,25 @@ TopMetal1 at 3.28 um).
    * - cut
      - nets
      - layers
-     - tracks
+     - tracks (estimate)
    * - channel beside the notch, y = 2,100 um
      - 51 (``u_part3``)
-     - Metal2, Metal4, TopMetal1 over 20 um
+     - Metal2, Metal4, TopMetal1 over 19.68 um
      - 41 + 41 + 6 = 88, about 54 usable
    * - corridor over ``u_part2``, y = 2,100 um
      - 39 (north edge, less ``scan_out[3:0]`` of ``u_part3``)
-     - TopMetal1 over about 190 um
-     - about 57
+     - TopMetal1 over 159.68 um
+     - 48
    * - channel between ``u_part0`` and ``u_part1``
      - 21 (``sa_*``)
-     - Metal3, Metal5 over 20 um
+     - Metal3, Metal5 over 19.74 um
      - 47 + 47 = 94
 
 The usable count in the notch channel allows for the repeaters' pin access on
 Metal2 and the supply straps. At 51 of 54 this cut has the least margin in the
 floorplan. If the global route overflows there, ``u_part3``'s nets can use the
-18 spare tracks of the corridor.
+9 spare tracks of the corridor. The floorplan check counts the tracks at every
+cut of the placed top.
 
 Clocking
 --------
@@ -434,7 +443,7 @@ Budgets
    * - ``sa_clk``, ``sb_clk``
      - 2.7 ns at most
      - 0.5 ns
-     - ``sa_clk`` includes the 1,780 um run in its channel
+     - ``sa_clk`` includes the run along its channel
    * - ``ring_clk``
      - about 2.5 ns (estimate, no limit)
      - 0.8 ns
@@ -446,7 +455,9 @@ Budgets
 
 Once a partition is hardened its internal latency is fixed, and the top
 balances its own flops to it. Skew figures count flops only. The SRAM offsets
-below are reported beside them.
+below are reported beside them. The arrivals of the built trees are in the
+records Early SRAM clock in the partition and Top level clock trees and
+routing.
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -483,9 +494,9 @@ load range).
 
 The fast hold figures are at 0.1 and 0.2 ns clock slew. At the higher slew
 the ``ADDR`` arc binds in every type. At the lower slew ``BM`` and ``DIN`` bind
-in the 256x64 and the 2P. Note that
-the kit's fast SRAM views are characterized at 1.32 V and -55 C, not -40 C like
-the cells, so every fast figure that involves a macro is an estimate.
+in the 256x64 and the 2P. Note that the kit's fast SRAM views are characterized
+at 1.32 V and -55 C, not -40 C like the cells, so every fast figure that
+involves a macro is an estimate.
 
 The offset must cover hold at the macro pin against the fastest register that
 drives it:
@@ -522,8 +533,10 @@ buys differs:
 - The 1P read path has 1.9 ns slack without the offset and 3.0 ns with it.
 - On the input side the offset takes 1.1 ns from the register-to-macro paths,
   which still leaves about 6.3 ns for logic.
-- On the buffers' write ports the same offset applies on ``sa_clk`` and
-  ``sb_clk``, placing those clock pins about 1.6 ns into a 2.7 ns tree.
+- On the buffers' write ports the same offset was planned on ``sa_clk`` and
+  ``sb_clk``. As built, the sensor muxes sit too close to those pins for it,
+  and the write ports are 0.61 and 0.94 ns early (record Top level clock trees
+  and routing), with hold repair covering the rest.
 
 Hold at the output registers is not at risk, since the fastest read access is
 1.85 ns at fast.
@@ -539,7 +552,7 @@ edge, while that edge reaches the capture flops up to 2.7 ns later. The data
 path to the capture flop therefore needs a delay of about the insertion less
 0.6 ns at slow (2.1 ns at 2.7 ns insertion), which leaves about 0.35 ns of hold
 margin after the 0.05 ns uncertainty and 5% OCV on both paths. For ``sa_*``
-the 1,780 um channel run provides part of it. Setup then keeps about 4.7 ns
+the run along the channel provides part of it. Setup then keeps about 4.7 ns
 spare, which absorbs the spread of the delay cells. At fast the delay and the
 insertion shrink together while the 1.0 ns stays, so hold binds at slow here.
 
@@ -548,17 +561,18 @@ Shift mode
 
 In shift every crossing becomes a hold path on ``scan_clk``, since the hold arc
 of the IHP scan flop's D pin is unconditional. A path from a 2.7 ns sensor tree
-into a 5.1 ns core tree would need over 2 ns of hold repair. We put a delay on
-the ``scan_clk`` leg into ``u_sa_clk_mux``, ``u_sb_clk_mux`` and
-``u_ring_clk_mux`` that brings those trees level with the core tree (about
-2.4 ns for the sensors and 2.6 ns for the ring, estimates to be sized from the
-built trees). Hold repair takes the rest. Hold cells must stay under 10% of
-the standard-cell area in each partition and in the top.
+into a 5.1 ns core tree would need over 2 ns of hold repair. The tree builder
+sees ``scan_clk`` reach the four clock muxes and delays the legs into
+``u_sa_clk_mux``, ``u_sb_clk_mux`` and ``u_ring_clk_mux`` itself, which brings
+those trees level with the core tree without a delay chain of our own. Hold
+repair takes the rest. Hold cells must stay under 10% of the standard-cell
+area in each partition and in the top.
 
 Scan
 ----
 
-Scan is full, and every flop is swapped to its scan twin after the floorplan.
+Scan is full, and every flop is swapped to its scan twin at the end of the
+floorplan.
 
 - A partition has four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``, stitched
   by location after a first global placement.
@@ -569,8 +583,10 @@ Scan is full, and every flop is swapped to its scan twin after the floorplan.
 - ``scan_en`` gets its own buffer tree, and the clock gates take their test
   enable from it.
 
-With about 2,400 flops a partition (estimate), chains 0 to 3 of the top are
-about 2,400 flops long, 120 us a load at 20 MHz.
+A partition has 2,243 flops at synthesis, stitched into chains of 560 and 561
+flops (place-1). Chains 0 to 3 of the top are therefore about 2,240 flops
+long, 112 us a load at 20 MHz. The top's own 970 flops make the other four
+chains much shorter.
 
 Power grid and IR drop
 ----------------------
@@ -612,40 +628,38 @@ from the workload run's activity replaces it.
 Utilization
 -----------
 
-Utilization counts standard-cell and macro area over core area.
+Utilization counts standard-cell and macro area over core area. The flat
+figure of the top counts every cell and macro inside the L, the partitions'
+placed contents included, over the L's core area. That is the die less a
+margin along the outer edges (20.16 um east and west, 22.68 um north and
+south). Along the notch's inner edges the core reaches the die edge, so that
+the channel beside the notch can hold its repeaters. The top region's own
+density is low because the partitions set the outline, and it is recorded
+beside the flat figure. A figure over the die area is lower and is not used.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - contents
-     - area
-     - value
+     - core area
+     - plan
+     - measured
+     - source
    * - partition
-     - 0.360 + 0.373 mm2
-     - 1.356 mm2
+     - 1.247 mm2
      - 54%
+     - 53.8% at floorplan, 55.0% after placement
+     - run place-1
    * - top, flat over the L's core area
-     - 4 x 0.733 + 0.551 mm2 = 3.482 mm2
-     - 7.02 mm2
+     - 6.541 mm2
      - 50%
+     - 49.0%
+     - run floorplan-1, floorplan check
    * - top region alone
-     - 0.200 mm2 cells + 0.351 mm2 macros
-     - 1.512 mm2
-     - 36%
-   * - top, over the L's die area (not used)
-     - 3.482 mm2
-     - 7.21 mm2
-     - 48%
-
-The L's core area is the die area less a 20 um margin along the outer edges.
-Along the notch's inner edges the core reaches the die edge, so that the
-channel beside the notch can hold its repeaters. The flat figure counts every
-cell and macro inside the L, the partitions' contents included. The 48% die
-figure differs only by that margin and must not be compared with the 50%
-limit. The top region's own density is low because the partitions set the
-outline. Our own scripts measure the partition figure, the flat figure with
-the region's beside it, and the channel widths.
+     - 1.360 mm2
+     - 36% (estimate)
+     - 34.2%
+     - run floorplan-1, floorplan check
 
 Sizes and margins
 -----------------
@@ -654,21 +668,29 @@ Sizes and margins
    :header-rows: 1
 
    * - item
-     - plan
+     - value
      - limit
-     - status
+     - source
    * - partition cells
-     - 18,000
-     - sets ``LAGS``
-     - estimate
+     - 18,294 (2,243 flops) at ``LAGS`` = 10
+     - closest to 18,000
+     - record Partition sizing by LAGS
+   * - top cells
+     - 3,592 (970 flops), estimate was 10,000
+     -
+     - top synthesis summary
    * - partition outline
-     - 1,780 x 762 um
-     - 54%
-     - estimate, from 20 um2 a cell
+     - 1,714.08 x 737.10 um
+     - 54% utilization
+     - run place-1
    * - outline
-     - 2,600 x 3,150 um, notch 780 x 1,260 um
+     - 2,505.60 x 3,054.24 um, notch 751.68 x 1,220.94 um
      - partitions' column at 70%
-     - estimate, moves with the partition
+     - run floorplan-1
+   * - channels
+     - 19.74 um between partitions, 19.68 um beside the notch
+     - 20 um
+     - run floorplan-1
    * - ``frame_cycles``
      - about 516
      - 600
@@ -686,7 +708,7 @@ Sizes and margins
      - no overflow
      - estimate
    * - corridor tracks
-     - 39 of about 57
+     - 39 of 48
      - no overflow
      - estimate
    * - SRAM clock offset
@@ -701,7 +723,3 @@ Sizes and margins
      - 1.5%
      - 3% in all
      - to be measured
-
-The partition's area from 18,000 cells at about 20 um2 a cell is a first
-estimate. The first synthesis replaces the cell area, and the outline, the
-channels and the top region follow from it.
