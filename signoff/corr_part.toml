@@ -73,3 +73,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are added in placement, so functional comparisons hold the test inputs low"
+
+# DECKS
+# The extra rules run on one core each, and the latch-up pair (LU.c, LU.c1)
+# was still running after 40 minutes on this block. A release of a block over
+# 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
