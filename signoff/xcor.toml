@@ -1,10 +1,17 @@
 include = "signoff/xcor.limits.toml"
 design = "design.json"
+# The flat top holds about 90,000 cells with its partitions, so its decks run longer than a block's.
+patience = 3
 
 [files]
 synth = "build/xcor/synth.v"
 def = "build/xcor/final.def"
 gds = "build/xcor/final.gds"
+
+# DECKS
+# The top is over 10,000 cells, so the kit's extra rules are left out, as at a release.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]

@@ -63,6 +63,13 @@ initialize_floorplan -site CoreSite \
     -core_area [list $margin_x $margin_y $core_east $core_north]
 make_tracks
 
+# The platform's TopMetal1 pitch of 2.28 um is below its width plus spacing,
+# so only every other track could be used. The corridor's nets need the
+# kit's pitch of 3.28 um.
+set tm1_layer [[ord::get_db_tech] findLayer TopMetal1]
+odb::dbTrackGrid_destroy [$block findTrackGrid $tm1_layer]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
 # NOTCH
 create_blockage -region [list $notch_x $notch_y $die_width $die_height]
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -216,5 +223,10 @@ if {$pitch * [llength $north_ports] > $room} {
 puts [format "corridor: TopMetal1 free from x = %.2f to %.2f um" $corridor_west $part_east]
 set first [expr {($corridor_west + $part_east) / 2 - $pitch * ([llength $north_ports] - 1) / 2}]
 pin_row $north_ports TopMetal1 $first $die_height $pitch 0
+
+# SCAN SWAP
+# The flops become scan flops before the grid is built, with their shift
+# enable on scan_en. The chains are stitched once the flops are placed.
+scan_swap scan_en
 
 save_stage floorplan

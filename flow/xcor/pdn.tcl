@@ -33,13 +33,15 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal2 runs east-west over everything and its straps are the block's
-# supply pins. Its pitch divides the slab pitch, so that one pair lies in each
-# channel between partitions and feeds the rows there. No TopMetal2 line is
-# wider than 5 um, which keeps the kit's wide-line spacing rule (TM2.bR) out of
-# play between straps.
+# supply pins. Its pitch divides the slab pitch on the 5 nm grid, so that one
+# pair lies in each channel between partitions and feeds the rows there. No
+# TopMetal2 line is wider than 5 um, which keeps the kit's wide-line spacing
+# rule (TM2.bR) out of play between straps.
 set tm2_width 4.0
 set tm2_spacing 4.0
-set tm2_pitch [expr {$slab_pitch / round($slab_pitch / 60.0)}]
+set count [expr {round($slab_pitch / 60.0)}]
+while {abs($slab_pitch / $count * 200 - round($slab_pitch / $count * 200)) > 1e-6} { incr count -1 }
+set tm2_pitch [expr {$slab_pitch / $count}]
 set pair [expr {2 * $tm2_width + $tm2_spacing}]
 set channel_mid [expr {($slab0_north + $slab1_south) / 2}]
 set tm2_offset [expr {fmod($channel_mid - $core_y - $pair / 2, $tm2_pitch)}]

@@ -1,17 +1,41 @@
 # TOP LEVEL LAYOUT
-# The top takes the partition as its abstract, and the flat utilization
-# counts the partition's placed contents.
-XCOR_PART_LEF ?= $(BUILD)/corr_part/corr_part.lef
-XCOR_PART_DEF ?= $(BUILD)/corr_part/place.def
-XCOR_PART_LIB ?=
-XCOR_NETLIST   = $(BUILD)/xcor/synth.v
+# The top takes the partition as its abstract and its Liberty views, one a
+# corner, and the flat utilization counts the partition's placed contents.
+XCOR_PART_VIEWS ?= $(BUILD)/corr_part/views
+XCOR_PART_LEF   ?= $(XCOR_PART_VIEWS)/corr_part.lef
+XCOR_PART_LIBS   = $(foreach corner,slow typ fast,$(XCOR_PART_VIEWS)/corr_part_$(corner).lib)
+XCOR_PART_GDS   ?= $(XCOR_PART_VIEWS)/corr_part.gds
+XCOR_PART_DEF   ?= $(BUILD)/corr_part/place.def
+XCOR_SHIFT_SDC  ?= constraints/xcor_shift.sdc
+XCOR_NETLIST     = $(BUILD)/xcor/synth.v
+XCOR_STAGES      = floorplan pdn place cts route final
 
 $(eval $(call layout,xcor,floorplan,$(XCOR_NETLIST) $(XCOR_PART_LEF),))
 $(eval $(call layout,xcor,pdn,$(BUILD)/xcor/floorplan.odb $(XCOR_PART_LEF),))
-$(eval $(call layout,xcor,place,$(BUILD)/xcor/pdn.odb $(XCOR_PART_LEF) $(XCOR_PART_LIB),$(XCOR_SDC)))
+$(eval $(call layout,xcor,place,$(BUILD)/xcor/pdn.odb flow/xcor/scan.tcl $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
+$(eval $(call layout,xcor,cts,$(BUILD)/xcor/place.odb $(XCOR_SHIFT_SDC) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
+$(eval $(call layout,xcor,route,$(BUILD)/xcor/cts.odb $(XCOR_SHIFT_SDC) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
+$(eval $(call layout,xcor,final,$(BUILD)/xcor/route.odb $(XCOR_SHIFT_SDC) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
 
-$(BUILD)/xcor/floorplan.odb $(BUILD)/xcor/pdn.odb $(BUILD)/xcor/place.odb: export PART_LEF = $(XCOR_PART_LEF)
-$(BUILD)/xcor/place.odb: export PART_LIB = $(XCOR_PART_LIB)
+$(foreach stage,$(XCOR_STAGES),$(BUILD)/xcor/$(stage).odb): export PART_LEF = $(XCOR_PART_LEF)
+$(foreach stage,$(XCOR_STAGES),$(BUILD)/xcor/$(stage).odb): export PART_VIEWS = $(XCOR_PART_VIEWS)
+$(foreach stage,$(XCOR_STAGES),$(BUILD)/xcor/$(stage).odb): export SHIFT_SDC = $(XCOR_SHIFT_SDC)
+
+# GDS
+# The routed layout is streamed with the kit's cells, the SRAMs and the
+# partition's own GDS.
+XCOR_GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds \
+                 $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+                 $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+                 $(XCOR_PART_GDS)
+XCOR_GDS_LEFS  = $(CELL_LEFS) $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+                 $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(XCOR_PART_LEF)
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD)/xcor/final.gds: $(BUILD)/xcor/final.odb flow/xcor/merge_gds.py $(XCOR_PART_GDS)
+	$(call logged,$(KLAYOUT_PYTHON) flow/xcor/merge_gds.py --def $(BUILD)/xcor/final.def --out $@ \
+	    --tech $(PLATFORM)/sg13g2.lyt --lefs "$(XCOR_GDS_LEFS)" --cells "$(XCOR_GDS_CELLS)",$(BUILD)/xcor/gds.log)
 
 # The picture is drawn without the GUI's event loop, which waits forever on
 # an error when it runs offscreen.
@@ -19,9 +43,14 @@ $(BUILD)/xcor/%.png: $(BUILD)/xcor/%.odb flow/xcor/image.tcl
 	$(call logged,QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/xcor STAGE=$* NETLIST=$(XCOR_NETLIST) \
 	    PART_LEF=$(XCOR_PART_LEF) $(PICTURE) -exit -no_init -no_splash -threads $(THREADS) flow/xcor/image.tcl,$(BUILD)/xcor/$*-picture.log)
 
-.PHONY: xcor-pictures check-floorplan check-floorplan-selftest
+.PHONY: xcor-pictures xcor-signoff check-floorplan check-floorplan-selftest
 
-xcor-pictures: $(BUILD)/xcor/floorplan.png $(BUILD)/xcor/place.png
+xcor-pictures: $(BUILD)/xcor/floorplan.png $(BUILD)/xcor/place.png $(BUILD)/xcor/route.png
+
+# SIGN-OFF
+# The partition's own run must exist first, since the levels check reads it.
+xcor-signoff: $(BUILD)/xcor/final.gds
+	signoff run signoff/xcor.toml --out $(BUILD)/signoff/xcor
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py
