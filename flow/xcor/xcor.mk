@@ -10,8 +10,8 @@ XCOR_SHIFT_SDC  ?= constraints/xcor_shift.sdc
 XCOR_NETLIST     = $(BUILD)/xcor/synth.v
 XCOR_STAGES      = floorplan pdn place cts route final
 
-$(eval $(call layout,xcor,floorplan,$(XCOR_NETLIST) $(XCOR_PART_LEF),))
-$(eval $(call layout,xcor,pdn,$(BUILD)/xcor/floorplan.odb $(XCOR_PART_LEF),))
+$(eval $(call layout,xcor,floorplan,$(XCOR_NETLIST) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),))
+$(eval $(call layout,xcor,pdn,$(BUILD)/xcor/floorplan.odb $(XCOR_PART_LEF) $(XCOR_PART_LIBS),))
 $(eval $(call layout,xcor,place,$(BUILD)/xcor/pdn.odb flow/xcor/scan.tcl $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
 $(eval $(call layout,xcor,cts,$(BUILD)/xcor/place.odb $(XCOR_SHIFT_SDC) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
 $(eval $(call layout,xcor,route,$(BUILD)/xcor/cts.odb $(XCOR_SHIFT_SDC) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
