@@ -5,4 +5,9 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $build_dir/$::env(STAGE).def
 
-save_image -resolution 2.0 $build_dir/$::env(STAGE).png
+# Pictures in build/ are drawn at 2 um a pixel; the README's at 5.
+set resolution 2.0
+if {[info exists ::env(IMAGE_RESOLUTION)]} { set resolution $::env(IMAGE_RESOLUTION) }
+set image $build_dir/$::env(STAGE).png
+if {[info exists ::env(IMAGE_FILE)]} { set image $::env(IMAGE_FILE) }
+save_image -resolution $resolution $image

@@ -84,3 +84,11 @@ check-floorplan-selftest: $(BUILD)/corr_part/place.odb $(BUILD)/xcor/place.odb s
 	    echo "missing: the check passed a DEF that does not exist"; exit 1; fi
 	@grep 'cannot check' $(SELFTEST)/missing.log
 	@echo "floorplan check: every bad input failed it"
+
+# README PICTURE
+# Generated from the final layout and committed, so that the README shows
+# the layout without a build.
+doc/xcor_layout.png: $(BUILD)/xcor/final.odb flow/xcor/image.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/xcor STAGE=final NETLIST=$(XCOR_NETLIST) \
+	    PART_LEF=$(XCOR_PART_LEF) IMAGE_RESOLUTION=5.0 IMAGE_FILE=$(abspath $@) \
+	    $(PICTURE) -exit -no_init -no_splash -threads $(THREADS) flow/xcor/image.tcl,$(BUILD)/xcor/readme-picture.log)
