@@ -19,10 +19,10 @@ FLOW_LIB = flow/lib/stage.tcl flow/lib/scan.tcl
 
 export PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: all corr_part-synth corr_part-floorplan corr_part-pdn corr_part-place xcor-synth clean test FORCE
+.PHONY: all signoff corr_part-synth corr_part-floorplan corr_part-pdn corr_part-place xcor-synth clean test FORCE
 .DELETE_ON_ERROR:
 
-all: corr_part-place xcor-synth
+all: corr_part-views xcor-final xcor-pictures doc/xcor_layout.png
 
 # STAMPS
 # A stamp holds the digest of a stage's inputs and its command, and is
@@ -195,6 +195,14 @@ test:
 	test $$failed -eq 0
 
 .PHONY: flow-checks-selftest $(addprefix ci-,$(CI_STEPS))
+
+# SIGN-OFF
+# Both levels from whatever the build holds, the partition first since the
+# top's levels check reads its run, then the project's own checks.
+signoff:
+	$(MAKE) corr_part-signoff
+	$(MAKE) xcor-signoff
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD)/corr_part $(BUILD)/xcor $(BUILD)/ci
