@@ -151,12 +151,12 @@ define signoff_step
 endef
 
 ci-function-xcor:
-	$(call signoff_step,signoff/xcor.toml,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI_DIR)/xcor,PASS|PARTIAL|OPEN)
+	$(call signoff_step,signoff/xcor.toml,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_DIR)/xcor,PASS|PARTIAL|OPEN)
 
 # The top's draw of mutants spreads over every module, and only about a third
 # falls in the partition, so the partition draws its own as well.
 ci-function-corr_part:
-	$(call signoff_step,signoff/corr_part.toml,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI_DIR)/corr_part,PASS|PARTIAL|OPEN)
+	$(call signoff_step,signoff/corr_part.toml,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_DIR)/corr_part,PASS|PARTIAL|OPEN)
 
 # The bench is rerun for every mutant and every netlist, so all its runs
 # together must stay within $(BENCH_LIMIT) s.

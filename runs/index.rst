@@ -49,3 +49,63 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 
      - 49.0% flat over the L, top region 34.2%
      - 
+   * - cts-trial
+     - corr_part
+     - clock tree trial, tree builder alone, not kept
+     - +0.70 before repair
+     - 0
+     - -0.54 at SRAM A_DIN, slow
+     - 
+     - 
+     - 
+     - corr_part-sram-clock
+   * - backend-1
+     - corr_part
+     - routed, GDS, views (buf_8 branch every 300 um)
+     - +0.670 (flow, extracted)
+     - 0
+     - +0.09 fast (flow)
+     - 0
+     - 0 router
+     - 321,392 um2, 55.7%
+     - corr_part-backend
+   * - backend-2
+     - corr_part
+     - whole sign-off, SIGNOFF PASS after the record (buf_16 branch every 600 um)
+     - +0.775
+     - 0
+     - +0.131 fast
+     - 0
+     - 0 (590 rules)
+     - 321,840 um2, 55.7%
+     - corr_part-backend
+   * - place-2
+     - xcor
+     - scan stitched, placed, repaired (interim partition views)
+     - +0.842
+     - 0
+     - not repaired
+     - 
+     - 
+     - 99,877 um2
+     - xcor-backend
+   * - final-1
+     - xcor
+     - filled and routed (interim partition views)
+     - +1.68
+     - 0
+     - +0.077
+     - TopMetal1 off its tracks in the corridor
+     - 0 router
+     - 106,019 um2
+     - xcor-backend
+   * - final-2
+     - xcor
+     - GDS merged, timing and layout sign-off pass (partition's routed views)
+     - +1.934
+     - 0
+     - +0.083 fast
+     - 0
+     - 0 router; kit deck in the whole run
+     - 112,585 um2
+     - xcor-backend
