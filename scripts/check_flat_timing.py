@@ -78,7 +78,8 @@ def main():
                     count += 1
                     ok = bare == 0 and "none" not in (args.top_spef, args.part_spef)
                     misses += not ok
-                    detail = f"{bare} nets have no parasitics" if bare >= 0 else "no count of nets without parasitics"
+                    detail = f"{bare} loaded nets have no parasitics" if bare >= 0 else "no count of nets without parasitics"
+                    detail += f", {figures.get('unloaded', '?')} output pins drive nothing"
                     print(f"{'wires':<19} {'ok' if ok else 'MISS':<5} {detail} ({figures['wires']})")
                 for check in ("setup", "hold"):
                     worst, total = figures[check]

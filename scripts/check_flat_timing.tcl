@@ -46,10 +46,34 @@ if {$part_spef ne "none"} {
     foreach instance $partitions { read_spef -path $instance $part_spef }
 }
 
-# A net that no file describes is timed as if it had no wire.
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# A net that no file describes is timed as if it had no wire. Output pins
+# that drive nothing (the SRAMs' unused data outputs) have no net to
+# describe, so only drivers with a load count, as in sign-off's own check.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     puts "cannot run: no count of unannotated nets"
+    exit 2
+}
+set unannotated 0
+set unloaded 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} {
+        puts "cannot run: unannotated driver $name is neither a pin nor a port"
+        exit 2
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+        incr unannotated
+    } else {
+        incr unloaded
+    }
+}
+if {$unannotated + $unloaded != $listed} {
+    puts "cannot run: $listed unannotated drivers reported, [expr {$unannotated + $unloaded}] read"
     exit 2
 }
 
@@ -59,6 +83,7 @@ puts $out "mode $mode"
 puts $out "corner $corner"
 puts $out "wires top [file tail $top_spef], partitions [file tail $part_spef]"
 puts $out "unannotated $unannotated"
+puts $out "unloaded $unloaded"
 foreach {check side} {setup max hold min} {
     puts $out [format "%s %.4f %.4f" $check [worst_slack -$side] [total_negative_slack -$side]]
 }

@@ -8,11 +8,6 @@ synth = "build/xcor/synth.v"
 def = "build/xcor/final.def"
 gds = "build/xcor/final.gds"
 
-# DECKS
-# The top is over 10,000 cells, so the kit's extra rules are left out, as at a release.
-[decks]
-extra_rules = false
-
 # MODES
 [[mode]]
 name = "func"
