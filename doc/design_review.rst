@@ -117,9 +117,10 @@ First review
      - Budget 6.9 ns, clock these macros early and register their outputs at
        the pins.
      - Sign-off timing of the routed top (slow setup, fast hold, both
-       modes), record Top level clock trees and routing. Typical corner and
-       flat timing across the hierarchy (``make check-flat-timing``): not
-       run yet.
+       modes), record Top level clock trees and routing. Whole sign-off of
+       both levels at slow, typical and fast, and flat timing across the
+       hierarchy (``make check-flat-timing``), record First whole sign-off
+       of both levels.
    * - R9
      - SRAM input hold reaches 1.16 ns at slow at 0.35 ns clock slew and
        about 0.5 ns at fast. The kit's fast SRAM views are at -55 C, not
@@ -131,8 +132,8 @@ First review
      - Records Early SRAM clock in the partition and Top level clock trees
        and routing (SRAM clock offsets and hold cells of both levels, fast
        hold of the top).
-       Clock-tree check (``make check-clock-tree``) and hold at typical:
-       not run yet.
+       Clock-tree check (``make check-clock-tree``) and hold at every
+       corner, record First whole sign-off of both levels.
    * - R10
      - The plan's 48% top utilization divided by die area, while the limit is
        on core area.

@@ -33,8 +33,8 @@ read them.
      - the merged layout, the kit's cells, the SRAMs and the partition's GDS
        included
      - ``make build/xcor/final.gds``, also needed by ``make xcor-signoff``
-     - built from the last routed top (record Top level clock trees and
-       routing), DRC and LVS not run yet
+     - built from the last routed top; DRC and LVS clean in the whole
+       sign-off (record First whole sign-off of both levels)
    * - LEF
      - the abstract, with pins, obstructions up to TopMetal2 and the L given
        as OVERLAP shapes, so that the notch stays free on every layer

@@ -109,3 +109,23 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 0 router; kit deck in the whole run
      - 112,585 um2
      - xcor-backend
+   * - signoff-1
+     - corr_part
+     - whole sign-off, SIGNOFF PASS
+     - +0.775
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 321,840 um2, 55.7%
+     - signoff-1
+   * - signoff-1
+     - xcor
+     - whole sign-off, SIGNOFF PASS; flat timing met
+     - +1.934 (flat +0.719)
+     - 0
+     - +0.083 (flat +0.068)
+     - 0
+     - 0
+     - 112,585 um2
+     - signoff-1

@@ -16,44 +16,52 @@ four times in the L-shaped top `xcor`; the design holds 19 SRAM macros.
 
 ## Targets and results
 
-Figures come from commit `8bb3833` for the partition (whole sign-off run,
-recorded in `runs/signoff.csv`) and from commit `5b2114c` for the top (its
-timing and layout sign-off and the project's clock-tree check); the run
-records in `runs/` give the reports. Timing is at the slow corner (1.08 V,
-125 C) with 5% derates and the specification's uncertainty unless stated.
+Figures come from the whole sign-off runs of both levels on the layouts of
+commit `5b2114c`, recorded in `runs/signoff.csv` at commit `e879f1d`, and
+from the project's own checks on the same layouts (`runs/signoff-1.rst`).
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
+specification's uncertainty unless stated.
 
 | target | limit | corr_part | xcor |
 |---|---|---|---|
-| core_clk period | 8.333 ns | setup slack +0.775 ns | setup slack +1.93 ns |
-| hold, both modes, slow/typical/fast | >= 0 | +0.131 ns (fast) | +0.083 ns (fast) |
-| hold-fixing cells | < 10% of cell area | 0.05% (20 cells) | 3.8% (340 cells) |
-| frame processing (bench_frame_cycles) | <= 600 cycles | 540, workload run | same bench |
+| core_clk period | 8.333 ns | setup slack +0.775 ns | setup slack +1.934 ns; flat +0.719 ns |
+| hold, both modes, slow/typical/fast | >= 0 | +0.131 ns (fast) | +0.083 ns; flat +0.068 ns (fast) |
+| hold-fixing cells | < 10% of cell area | 0.1% (21 cells) | 3.8% (340 cells) |
+| frame processing (bench_frame_cycles) | <= 600 cycles | 540, workload run | 540, workload run |
 | cells (plan) | 18,000 / 10,000 | 18,294 at synthesis (LAGS 10) | 3,592 own cells at synthesis |
 | utilization | 54% / 50% flat | 55.7% | 48.8% flat over the L, top region 33.2% |
 | partition channels | <= 20 um | | 19.74 um |
-| core_clk insertion, skew (flat) | 5.1 ns, 0.7 ns | 2.01 ns inside | 3.18-3.58 ns, 0.40 ns (own check) |
+| core_clk insertion, skew (flat) | 5.1 ns, 0.7 ns | 2.08 ns inside | 3.18 to 3.58 ns, 0.40 ns |
 | sa_clk / sb_clk insertion, skew | 2.7 ns, 0.5 ns | | 1.77 / 1.76 ns, 0.08 / 0.02 ns |
 | ring_clk skew | 0.8 ns | | 0.08 ns |
-| static IR drop per rail | 1.5% a level | 0.064% | 0.08% (estimate, see below) |
-| DRC, LVS | clean | clean | see Status |
-| sign-off | SIGNOFF PASS | see Status | see Status |
+| static IR drop per rail | 1.5% a level | 0.064% | 0.079% |
+| TopMetal2 wide-line spacing | 5 um over 50 um | no TopMetal2 | no pair closer |
+| DRC, LVS | clean | clean (main rules) | clean (main and extra rules) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Status
 
-- `corr_part`: the whole sign-off run passes every check; the run that first
-  showed it ended OPEN only on the missing record, which is now committed.
-- `xcor`: routed and merged to GDS; every timing and layout check of the
-  sign-off passes. The open items are listed, with their figures, in
-  `signoff/pending`; the design is not signed off until a whole run of the
-  top says SIGNOFF PASS.
-- The top's IR figure feeds the grid over every TopMetal2 pin and takes the
-  partitions' power from their Liberty, so it is an estimate.
-- Open items of the project's own checks (not keys of the sign-off command)
-  are listed in `signoff/pending` under keys without a colon: `reset`,
-  `clock_tree`, `flat_timing`.
+- Both levels are signed off by the sign-off command: each whole run ends
+  SIGNOFF PASS, and a clean clone rebuilds both final DEFs byte for byte.
+- Two of the project's own checks still miss and stand in `signoff/pending`
+  under keys without a colon, so the project is not closed:
+  - `reset`: the partition's `drain_data` is unknown after reset, and the
+    top's `scan_out[3:0]` is unknown in func mode on the layout netlist.
+    Every valid, last, busy and ring output is known.
+  - `clock_tree`: the partition's internal core_clk insertion is 2.08 ns
+    against its planned 2.0 ns share of the 5.1 ns budget; the flat figure
+    meets the budget.
+- The partition's DRC leaves out the kit's extra rules, as a release of a
+  block over 10,000 cells does; the latch-up pair ran past 40 minutes.
 - The alignment buffers' write ports are clocked 0.60 ns (sa_clk) and
   0.94 ns (sb_clk) early rather than the planned 1.1 ns; hold repair covers
-  the difference.
+  the difference and hold is met at every corner.
+- The kit's SRAM fast views are characterized at -55 C, not -40 C, so the
+  fast-corner figures that involve a macro are estimates.
+- The top level's hand-off views (its own LEF, Liberty, netlist and SPEF)
+  have no make target yet; the partition's are built by `make corr_part-views`.
+- RTL freeze is declared at commit `db153ba`. From there on an RTL change
+  needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
