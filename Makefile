@@ -22,7 +22,7 @@ export PDK_ROOT FLOW_HOME THREADS
 .PHONY: all signoff corr_part-synth corr_part-floorplan corr_part-pdn corr_part-place xcor-synth clean test FORCE
 .DELETE_ON_ERROR:
 
-all: corr_part-views xcor-final xcor-pictures doc/xcor_layout.png
+all: corr_part-views xcor-views xcor-pictures doc/xcor_layout.png
 
 # STAMPS
 # A stamp holds the digest of a stage's inputs and its command, and is

@@ -36,29 +36,29 @@ read them.
      - built from the last routed top; DRC and LVS clean in the whole
        sign-off (record First whole sign-off of both levels)
    * - LEF
-     - the abstract, with pins, obstructions up to TopMetal2 and the L given
-       as OVERLAP shapes, so that the notch stays free on every layer
-     - no target yet
-     - not built
+     - the abstract, with pins and obstructions up to TopMetal2 over the
+       bounding box; the notch is blocked inside it on every layer
+     - ``make xcor-views``, into ``build/xcor/views/``
+     - built from the final layout
    * - Liberty
-     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-     - no target yet
-     - not built
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C),
+       each written in its own session from the clocks alone
+     - ``make xcor-views``
+     - built from the final layout
    * - netlist
      - Verilog, the top's cells and four instances of ``corr_part``, scan
        inserted
-     - no target yet
-     - not built
+     - ``make xcor-views``
+     - built from the final layout
    * - SPEF
-     - extracted parasitics, maximum RC for slow, minimum RC for fast, and
-       typical
-     - no target yet
-     - not built
+     - extracted parasitics of the top, one extraction with the flow
+       platform's rules (sign-off extracts each corner afresh)
+     - ``make xcor-views``
+     - built from the final layout
    * - SDC
      - the ``func`` and ``shift`` modes, with the port budgets below
-     - ``constraints/xcor_func.sdc``, ``constraints/xcor_shift.sdc``, no
-       build step
-     - exist
+     - copied by ``make xcor-views`` from ``constraints/``
+     - built
    * - partition views
      - ``corr_part`` abstract, GDS and Liberty (slow, typical, fast)
      - ``make corr_part-views``, into ``build/corr_part/views/``

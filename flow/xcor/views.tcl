@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+set view $::env(VIEW)
+set file $::env(VIEW_FILE)
+set corners [expr {$view in {slow typ fast} ? $view : "slow"}]
+read_views $corners
+read_db $build_dir/final.odb
+
+# HAND-OFF VIEWS
+# The Liberty views are one corner a session, since with several loaded
+# every view would take the slow corner's clock-to-output delays.
+switch $view {
+    lef {
+        write_abstract_lef $file
+    }
+    netlist {
+        write_verilog $file
+    }
+    spef {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $file
+    }
+    default {
+        read_sdc $sdc_file
+        source $rc_file
+        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        write_timing_model -library_name xcor_$view -cell_name xcor $file
+    }
+}

@@ -58,8 +58,11 @@ specification's uncertainty unless stated.
   the difference and hold is met at every corner.
 - The kit's SRAM fast views are characterized at -55 C, not -40 C, so the
   fast-corner figures that involve a macro are estimates.
-- The top level's hand-off views (its own LEF, Liberty, netlist and SPEF)
-  have no make target yet; the partition's are built by `make corr_part-views`.
+- The hand-off views are built by `make xcor-views` into `build/xcor/views/`
+  (GDS, abstract LEF, netlist, one Liberty view a corner, the sign-off SDCs,
+  and a SPEF from one extraction with the flow platform's rules) and by
+  `make corr_part-views` for the partition. The views have not been checked
+  against the layout by a tool of their own.
 - RTL freeze is declared at commit `db153ba`. From there on an RTL change
   needs a reason from a report, a review or a failing test.
 
