@@ -77,8 +77,8 @@ sign-off runs' netlists and parasitics:
 - TopMetal2 spacing: no pair of wide lines closer than 5 um on either level;
 - four-state reset: ``drain_data`` of the partition stays unknown after
   reset (the drain shift register has no reset), and the top's
-  ``scan_out[3:0]`` is unknown in func mode on the layout netlist, where
-  chains 0 to 3 end on partition flops without reset. Every valid, last,
+  ``scan_out[4:0]`` is unknown in func mode on the layout netlist, where
+  chains 0 to 4 end on data flops without reset. Every valid, last,
   busy and ring output is known.
 
 The last two misses stand in the pending list.

@@ -46,7 +46,7 @@ specification's uncertainty unless stated.
 - Two of the project's own checks still miss and stand in `signoff/pending`
   under keys without a colon, so the project is not closed:
   - `reset`: the partition's `drain_data` is unknown after reset, and the
-    top's `scan_out[3:0]` is unknown in func mode on the layout netlist.
+    top's `scan_out[4:0]` is unknown in func mode on the layout netlist.
     Every valid, last, busy and ring output is known.
   - `clock_tree`: the partition's internal core_clk insertion is 2.08 ns
     against its planned 2.0 ns share of the 5.1 ns budget; the flat figure
