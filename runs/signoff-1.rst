@@ -35,6 +35,10 @@ The setting and the stale rows were removed, and the recording run gave::
 
     SIGNOFF PASS xcor: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+and the next whole run, with the record compared::
+
+    SIGNOFF PASS xcor: 31 passed; not applicable: frozen, rebuilt, faults
+
 .. list-table::
    :header-rows: 1
 
