@@ -20,3 +20,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# Outline at 54% utilization of the signed-off cell area and the four macros
+[[goal]]
+figure = "die_area_um2"
+max = 1303000

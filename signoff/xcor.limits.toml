@@ -65,3 +65,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 600
+
+# Outline of the L at 50% flat utilization of every cell and macro inside it
+[[goal]]
+figure = "die_area_um2"
+max = 7590000
