@@ -129,8 +129,11 @@ module corr_drain #(
     .clk_out     (shift_clk)
   );
 
-  always_ff @(posedge shift_clk) begin
-    if (load) begin
+  // The reset keeps drain_data known between a reset and the first drain.
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_q <= '0;
+    end else if (load) begin
       shift_q <= payload;
     end else if (take) begin
       shift_q <= {8'd0, shift_q[55:8]};
