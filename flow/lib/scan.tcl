@@ -160,9 +160,11 @@ proc drop_idle_driver {net} {
 }
 
 # Synthesis ties the scan outputs low, straight from a tie cell or through
-# buffers. The port moves to a net of its own, driven by a buffer from the
-# chain's last flop, and the tie goes once nothing else reads it.
-proc drive_scan_out {port_name source buffer_name} {
+# buffers. The port moves to a net of its own, driven by an AND of the chain's
+# last flop and scan_mode, and the tie goes once nothing else reads it.
+# Chains end on data flops without reset, so the AND keeps the scan outputs
+# low, and known from reset on, in functional mode.
+proc drive_scan_out {port_name source gate_name} {
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
     set tied [port_net $port_name]
@@ -170,13 +172,15 @@ proc drive_scan_out {port_name source buffer_name} {
         error "scan: $port_name is not tied to a constant in the netlist"
     }
     $port disconnect
-    $tied rename "${buffer_name}_tied"
+    $tied rename "${gate_name}_tied"
     set net [odb::dbNet_create $block $port_name]
     $port connect $net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $buffer_name]
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $gate_name]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect [port_net scan_mode]
+    [$gate findITerm X] connect $net
     drop_idle_driver $tied
+    global_connect
 }
 
 # Stitch the chains in placement order, scan_in[n] to scan_out[n], and list
@@ -202,7 +206,7 @@ proc scan_stitch {chains column first_stage file} {
             [$inst findITerm SCD] connect $source
             set source [q_net $inst]
         }
-        drive_scan_out "scan_out\[$chain\]" $source "scan_out_driver_$chain"
+        drive_scan_out "scan_out\[$chain\]" $source "scan_out_gate_$chain"
         puts $list "chain $chain [llength $order] [lmap inst $order { $inst getName }]"
         lappend lengths [llength $order]
         incr chain

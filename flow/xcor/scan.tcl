@@ -52,7 +52,7 @@ proc stitch_domain {chain clock row first_stage list} {
         [$inst findITerm SCD] connect $source
         set source [q_net $inst]
     }
-    drive_scan_out "scan_out\[$chain\]" $source "scan_out_driver_$chain"
+    drive_scan_out "scan_out\[$chain\]" $source "scan_out_gate_$chain"
     puts $list "chain $chain $clock [llength $order] [lmap inst $order { $inst getName }]"
     puts "scan: chain $chain holds [llength $order] flops of $clock"
 }
