@@ -20,7 +20,6 @@ MAP_SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 PARTITION = "corr_part"
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-UTILIZATION_TOLERANCE = 2.0      # percentage points either way
 CHANNEL_LIMIT = 20.0             # um
 TRACK_USE = 0.7                  # share of free tracks that a bundle of nets can take
 TM2_WIDE = 5.0                   # TM2.bR: lines wider than this
@@ -33,6 +32,9 @@ SYNC_FIRST_STAGE = re.compile(r"stage_q(_reg)?\\?\[0\]")
 PLAN = {
     "corr_part": {
         "utilization": 54.0,
+        # The core is sized at 54% of the synthesized cells with their scan
+        # flops, and repair in placement adds about one point.
+        "tolerance": 1.5,
         "srams": [RECORD_SRAM],
         "macros": [("u_mem0", RECORD_SRAM, "R0"), ("u_mem1", RECORD_SRAM, "R0"),
                    ("u_mem2", RECORD_SRAM, "MX"), ("u_mem3", RECORD_SRAM, "MX")],
@@ -43,6 +45,9 @@ PLAN = {
     },
     "xcor": {
         "utilization": 50.0,
+        # The partitions' column fixes the L, and with it the flat figure, to
+        # within a point of the target (plan, Outline).
+        "tolerance": 1.0,
         "srams": [BUFFER_SRAM, MAP_SRAM],
         "macros": [("u_part0", PARTITION, "R0"), ("u_part1", PARTITION, "R0"),
                    ("u_part2", PARTITION, "R0"), ("u_part3", PARTITION, "R0"),
@@ -222,11 +227,12 @@ class Design:
 # CHECKS
 def check_utilization(report, design, plan, level, part_design):
     target = plan["utilization"]
+    tolerance = plan["tolerance"]
     cells, macros = design.areas()
     if level == "corr_part":
         figure = 100 * (cells + macros) / design.core.area()
-        report.line("utilization", abs(figure - target) <= UTILIZATION_TOLERANCE,
-                    f"{figure:.1f}% of the core (target {target:.0f}% +- {UTILIZATION_TOLERANCE:.0f}), "
+        report.line("utilization", abs(figure - target) <= tolerance,
+                    f"{figure:.1f}% of the core (target {target:.0f}% +- {tolerance:.1f}), "
                     f"cells {cells:.0f} um2, macros {macros:.0f} um2")
         return
     notch = design.notch()
@@ -239,9 +245,9 @@ def check_utilization(report, design, plan, level, part_design):
     east = max(design.box(i).x2 for i in partitions)
     region = Box(east, design.core.y1, design.core.x2, notch.y1)
     density = 100 * (cells + sram_area) / region.area()
-    report.line("utilization", abs(figure - target) <= UTILIZATION_TOLERANCE,
+    report.line("utilization", abs(figure - target) <= tolerance,
                 f"{figure:.1f}% flat over the L's core of {core_l / 1e6:.3f} mm2 (target {target:.0f}% "
-                f"+- {UTILIZATION_TOLERANCE:.0f}); top region {density:.1f}% of {region.area() / 1e6:.3f} mm2; "
+                f"+- {tolerance:.1f}); top region {density:.1f}% of {region.area() / 1e6:.3f} mm2; "
                 f"top cells {cells:.0f} um2, SRAMs {sram_area:.0f} um2, {len(partitions)} partitions of "
                 f"{part_cells + part_macros:.0f} um2")
 
@@ -410,9 +416,24 @@ def driver(net):
     return None
 
 
+def from_port(net, port_name):
+    """Whether the net comes from the port, straight or through buffers."""
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        if any(b.getName() == port_name for b in net.getBTerms()):
+            return True
+        source = driver(net)
+        if source is None or not re.match(r"sg13g2_buf", source.getInst().getMaster().getName()):
+            return False
+        net = source.getInst().findITerm("A").getNet()
+    return False
+
+
 def walk_chain(design, port_name, start_port):
     """Follows a scan path back from a scan output port, through buffers,
-    inverters, scan flops and partitions, to the scan input port."""
+    inverters, the AND with scan_mode, scan flops and partitions, to the scan
+    input port."""
     flops = []
     seen = set()
     net = design.block.findBTerm(port_name).getNet()
@@ -432,6 +453,8 @@ def walk_chain(design, port_name, start_port):
         elif master == PARTITION and pin.startswith("scan_out["):
             back = inst.findITerm(pin.replace("scan_out", "scan_in"))
         elif re.match(r"sg13g2_(buf|inv|dlygate)", master):
+            back = inst.findITerm("A")
+        elif re.match(r"sg13g2_and2_", master) and from_port(inst.findITerm("B").getNet(), "scan_mode"):
             back = inst.findITerm("A")
         else:
             return flops, False
@@ -638,6 +661,28 @@ def terminal_points(design, region_center):
     return points
 
 
+def partition_shapes(design, partitions, layer, low, high):
+    """Spans in x of the partitions' obstructions and pins on a layer that lie
+    between two heights."""
+    spans = []
+    for inst in partitions:
+        if inst.getOrient() != "R0":
+            raise Unreadable(f"{inst.getName()} is not placed R0")
+        x0, y0 = (v / design.scale for v in inst.getLocation())
+        master = inst.getMaster()
+        shapes = list(master.getObstructions())
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                shapes.extend(mpin.getGeometry())
+        for shape in shapes:
+            if shape.getTechLayer() is None or shape.getTechLayer().getName() != layer:
+                continue
+            box = Box.of(shape, design.scale)
+            if y0 + box.y1 < high and low < y0 + box.y2:
+                spans.append((x0 + box.x1, x0 + box.x2))
+    return spans
+
+
 def check_tracks(report, design):
     partitions, slabs, notch, corridor = top_geometry(design)
     east = max(s.x2 for s in slabs)
@@ -656,16 +701,18 @@ def check_tracks(report, design):
                 spans.append((box.x1, box.x2) if vertical else (box.y1, box.y2))
         return spans
 
-    # Lane beside the notch: Metal2 and Metal4 in the channel, TopMetal1 also over
-    # the partitions' east ends. Every net with ends above and below the cut uses it.
+    # Lane beside the notch: Metal2, Metal4 and TopMetal1 in the channel and over
+    # the partitions' east ends, on the tracks that their abstract leaves free
+    # all the way from the notch's south edge to the core's north edge. Every
+    # net with ends above and below the cut uses it.
     worst = None
     cuts = 0
     y = notch.y1 + 10.0
     while y < design.core.y2 - 5.0:
         nets = sum(1 for spots in points.values() if min(p[1] for p in spots) < y < max(p[1] for p in spots))
-        counts = {layer: free_tracks(design, layer, (east, notch.x1), True, blockers(layer, True, y))
-                  for layer in ("Metal2", "Metal4")}
-        counts["TopMetal1"] = free_tracks(design, "TopMetal1", (corridor, notch.x1), True, blockers("TopMetal1", True, y))
+        counts = {layer: free_tracks(design, layer, (corridor, notch.x1), True,
+                                     blockers(layer, True, y) + partition_shapes(design, partitions, layer, notch.y1, design.core.y2))
+                  for layer in ("Metal2", "Metal4", "TopMetal1")}
         usable = int(TRACK_USE * sum(counts.values()))
         cuts += 1
         if worst is None or nets / max(usable, 1) > worst[0]:

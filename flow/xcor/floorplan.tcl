@@ -21,19 +21,23 @@ proc find_macro {cell pattern} {
 
 # OUTLINE
 # The partitions' measured size sets everything else. Their column, with the
-# channel beside the notch, is 70% of the width, and four slabs with three
-# channels fill the height. The core and the partition origins sit on
-# multiples of the site width in x and of 0.42 um in y (the row height is nine
-# of them), so that the partitions' pins stay on the top's tracks.
+# channel beside the notch, is 70% of the width, and four slabs with their
+# channels fill the height. Only the channel between u_part0 and u_part1
+# carries nets (sensor A), so the two above it are kept just wide enough to
+# hold the partitions' edge shapes apart. No supply ring lies outside the
+# core, so the margins only hold the pins. The core and the partition origins
+# sit on multiples of the site width in x and of 0.42 um in y (the row height
+# is nine of them), so that the partitions' pins stay on the top's tracks.
 set part_master [[ord::get_db] findMaster $part_cell]
 set part_width [expr {double([$part_master getWidth]) / $dbu}]
 set part_height [expr {double([$part_master getHeight]) / $dbu}]
 
 set site_width 0.48
 set row_height 3.78
-set margin_x 20.16
-set margin_y 22.68
+set margin_x 10.08
+set margin_y 11.34
 set channel_limit 20.0
+set quiet_channel 4.2
 set column_share 0.70
 set notch_share 0.40
 
@@ -43,7 +47,7 @@ set part_east [expr {$margin_x + $part_width}]
 set notch_x [expr {$margin_x + [snap_down [expr {$part_width + $channel_limit}] $site_width]}]
 
 set core_width [snap_up [expr {$notch_x / $column_share - 2 * $margin_x}] $site_width]
-set core_height [snap_up [expr {4 * $part_height + 3 * $channel}] $row_height]
+set core_height [snap_up [expr {4 * $part_height + $channel + 2 * $quiet_channel}] $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_east [expr {$margin_x + $core_width}]
@@ -52,8 +56,8 @@ set notch_y [expr {$margin_y + round(((1.0 - $notch_share) * $die_height - $marg
 
 puts [format "outline: die %.2f x %.2f um, notch %.2f x %.2f um at (%.2f, %.2f)" \
     $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $notch_x $notch_y]
-puts [format "outline: partition %.2f x %.2f um, slab pitch %.2f um, channels %.2f and %.2f um" \
-    $part_width $part_height $slab_pitch $channel [expr {$notch_x - $part_east}]]
+puts [format "outline: partition %.2f x %.2f um, channels %.2f, %.2f and %.2f um, beside the notch %.2f um" \
+    $part_width $part_height $channel $quiet_channel $quiet_channel [expr {$notch_x - $part_east}]]
 
 # OpenROAD's die is the L's bounding box. The notch gets no rows and is closed
 # to cells and wires on every layer, and the flat utilization is taken over the
@@ -139,18 +143,20 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # and cut after the SRAMs with a narrow halo that leaves rows in the channels.
 set part_halo 2.0
 set slab 0
+set slab_y $margin_y
+set slab_south {}
 foreach name [lsort -dictionary [names [get_cells -filter "ref_name == $part_cell"]]] {
-    place_macro -macro_name $name -location [list $margin_x [expr {$margin_y + $slab * $slab_pitch}]] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $margin_x $slab_y] -orientation R0 -exact
+    lappend slab_south $slab_y
+    set slab_y [expr {$slab_y + $part_height + ($slab == 0 ? $channel : $quiet_channel)}]
     incr slab
 }
 if {$slab != 4} { error "floorplan: expected four $part_cell instances, found $slab" }
 cut_rows -halo_width_x $part_halo -halo_width_y $part_halo
 
-# Only the channel between u_part0 and u_part1 carries nets (sensor A), so the
-# other two channels get no rows and no cells.
-foreach slab {2 3} {
-    set y [expr {$margin_y + $slab * $slab_pitch}]
-    clear_rows $margin_x [expr {$y - $channel}] $part_east $y
+# The two quiet channels get no rows and no cells.
+foreach y [lrange $slab_south 2 3] {
+    clear_rows $margin_x [expr {$y - $quiet_channel}] $part_east $y
 }
 
 # PINS
