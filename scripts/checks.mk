@@ -51,10 +51,10 @@ $(CHECK_DIR)/trial/%.spef: $(BUILD)/%.odb scripts/check_write_netlist.tcl
         check-clock-tree check-clock-tree-selftest check-flat-timing check-flat-timing-trial \
         check-flat-timing-selftest check-tm2-spacing check-tm2-spacing-selftest
 
-checks: check-scan-shift check-reset check-clock-tree check-flat-timing check-tm2-spacing
+checks: check-scan-shift check-reset check-clock-tree check-flat-timing check-tm2-spacing check-views
 
 checks-selftest: check-scan-shift-selftest check-reset-selftest check-clock-tree-selftest \
-                 check-flat-timing-selftest check-tm2-spacing-selftest
+                 check-flat-timing-selftest check-tm2-spacing-selftest check-views-selftest
 
 # SCAN SHIFT
 CHECK_SCAN        = python3 -B scripts/check_scan_shift.py $(CHECK_MODELS) --simulator "$(CHECK_SIM)"
@@ -140,6 +140,18 @@ check-tm2-spacing:
 	$(CHECK_TM2) xcor=$(CHECK_TOP_LAYOUT) || status=1; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# The top's views against the routed layout they were written from. The
+# Liberty views are timed in sta, the layout in the router.
+CHECK_VIEWS_STA = sta -no_init -no_splash -threads $(THREADS) -exit {script}
+CHECK_VIEWS     = python3 -B scripts/check_views.py --def $(BUILD)/xcor/final.def --db $(BUILD)/xcor/final.odb \
+                  --part-views $(XCOR_PART_VIEWS) --sdc $(XCOR_VIEWS_SDC) --tool "$(CHECK_PNR)" --sta "$(CHECK_VIEWS_STA)"
+
+.PHONY: check-views check-views-selftest
+
+check-views:
+	$(CHECK_VIEWS) --views $(XCOR_VIEW_DIR) --work $(CHECK_DIR)/views
+
 # SELFTESTS
 # Each bad input must make its check miss on the named line, and a missing
 # or unusable input must make it fail with "cannot run".
@@ -202,3 +214,26 @@ check-tm2-spacing-selftest:
 	$(call check_expect_miss,tm2/close_straps,^close_straps +MISS,$(CHECK_TM2) close_straps=tests/cases/tm2_close_straps.def)
 	$(call check_expect_cannot,tm2/missing,$(CHECK_TM2) missing=$(CHECK_SELFTEST)/tm2/missing.gds)
 	@echo "TopMetal2 spacing check: every bad input failed it"
+
+# A case's views are links to the built ones, with one file spoilt or left out.
+# $(1) case, $(2) view, $(3) sed script or nothing to leave the view out
+define check_views_case
+	@mkdir -p $(CHECK_SELFTEST)/views/$(1)
+	@ln -sf $(abspath $(XCOR_VIEW_DIR))/* $(CHECK_SELFTEST)/views/$(1)/
+	@rm -f $(CHECK_SELFTEST)/views/$(1)/$(2)
+	$(if $(3),sed -f $(3) $(XCOR_VIEW_DIR)/$(2) > $(CHECK_SELFTEST)/views/$(1)/$(2))
+	$(if $(3),@! cmp -s $(XCOR_VIEW_DIR)/$(2) $(CHECK_SELFTEST)/views/$(1)/$(2) || { echo "$(3): changed nothing"; exit 1; })
+endef
+
+check-views-selftest:
+	@rm -rf $(CHECK_SELFTEST)/views && mkdir -p $(CHECK_SELFTEST)/views
+	$(call check_views_case,setup_arc,xcor_slow.lib,tests/cases/views_setup_arc.sed)
+	$(call check_expect_miss,views/setup_arc,^setup slow res_ready +MISS,$(CHECK_VIEWS) \
+	    --views $(CHECK_SELFTEST)/views/setup_arc --work $(CHECK_SELFTEST)/views/setup_arc-work)
+	$(call check_views_case,pin_layer,xcor.lef,tests/cases/views_pin_layer.sed)
+	$(call check_expect_miss,views/pin_layer,^pins xcor.lef +MISS,$(CHECK_VIEWS) \
+	    --views $(CHECK_SELFTEST)/views/pin_layer --work $(CHECK_SELFTEST)/views/pin_layer-work)
+	$(call check_views_case,missing,xcor_typ.lib,)
+	$(call check_expect_cannot,views/missing,$(CHECK_VIEWS) --views $(CHECK_SELFTEST)/views/missing \
+	    --work $(CHECK_SELFTEST)/views/missing-work)
+	@echo "hand-off view check: every bad input failed it"
