@@ -14,7 +14,9 @@ HOLD_SHARE = 10.0                # percent of standard-cell area
 
 # LIMITS
 # Insertion and skew in ns by level and clock, with the source of each. The
-# partition's figures are its share of the flat core_clk limits.
+# partition's figures are its share of the flat core_clk limits, from the
+# built trees (plan, Clocking): its flops sit about 1.2 ns behind its early
+# SRAM clocks, which sets a floor under its latency.
 LIMITS = {
     "xcor": {
         "core_clk": (5.1, 0.7, "flat, partitions' flops included"),
@@ -23,7 +25,7 @@ LIMITS = {
         "ring_clk": (None, 0.8, ""),
     },
     "corr_part": {
-        "core_clk": (2.0, 0.25, "partition share"),
+        "core_clk": (2.5, 0.25, "partition share"),
     },
 }
 
