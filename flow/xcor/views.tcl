@@ -12,7 +12,7 @@ read_db $build_dir/final.odb
 # every view would take the slow corner's clock-to-output delays.
 switch $view {
     lef {
-        write_abstract_lef $file
+        source [file join [file dirname [info script]] abstract.tcl]
     }
     netlist {
         write_verilog $file

@@ -1,0 +1,1 @@
+/^  PIN res_last$/,/^  END res_last$/d
