@@ -2,9 +2,43 @@
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
+
+
+def die_and_notch(def_file):
+    """The die box and the notch, which the floorplan closes with the one
+    blockage box on every routing layer that reaches the die's northeast
+    corner."""
+    with open(def_file) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    blockages = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if not units or not die or not blockages:
+        sys.exit(f"merge: no units, rectangular die area or blockages in {def_file}")
+    die = tuple(int(value) for value in die.groups())
+    corner = set()
+    for match in re.finditer(r"- LAYER \S+ RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages.group(1)):
+        box = tuple(int(value) for value in match.groups())
+        if box[2:] == die[2:]:
+            corner.add(box)
+    if len(corner) != 1:
+        sys.exit(f"merge: expected one notch blockage in {def_file}, found {sorted(corner)}")
+    scale = 1.0 / int(units.group(1))
+    return [db.DBox(*(value * scale for value in box)) for box in (die, corner.pop())]
+
+
+def die_layer(map_file):
+    """The layer and datatype that the layer map gives the die area."""
+    with open(map_file) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == "DIEAREA":
+                return int(fields[2]), int(fields[3])
+    sys.exit(f"merge: no DIEAREA layer in {map_file}")
 
 
 def main():
@@ -21,7 +55,8 @@ def main():
     options = tech.load_layout_options
     config = options.lefdef_config
     config.lef_files = [os.path.abspath(path) for path in args.lefs.split()]
-    config.map_file = os.path.join(os.path.dirname(os.path.abspath(args.tech)), config.map_file)
+    map_file = os.path.join(os.path.dirname(os.path.abspath(args.tech)), config.map_file)
+    config.map_file = map_file
     config.read_lef_with_def = False
     config.produce_cell_outlines = False
     config.produce_placement_blockages = False
@@ -56,11 +91,22 @@ def main():
     if empty:
         sys.exit(f"merge: no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
 
+    # The DEF reader draws the die box on the kit's cell boundary layer
+    # (prBoundary). It is replaced by the L, so that the notch shows as open.
+    # Magic takes each rectangle of that layer as the cell's boundary, so it
+    # warns that the L's second one redefines it. Its extraction is the same.
+    die, notch = die_and_notch(args.def_file)
+    boundary = top.shapes(layout.layer(*die_layer(map_file)))
+    die_box = die.to_itype(layout.dbu)
+    for shape in [shape for shape in boundary.each() if shape.is_box() and shape.box == die_box]:
+        boundary.erase(shape)
+    boundary.insert(db.Region(die_box) - db.Region(notch.to_itype(layout.dbu)))
+
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
-    print(f"merge: {top.name} with {len(top.called_cells())} cells written to {args.out}")
+    print(f"merge: {top.name} with {len(top.called_cells())} cells and an L outline less the notch {notch} written to {args.out}")
 
 
 if __name__ == "__main__":
