@@ -1,8 +1,9 @@
 # PARTITION BACK END
 # Clock tree, routing and the finished layout are repaired against the flow
 # constraints, which leave the test inputs free.
-CORR_PART_FLOW_SDC = constraints/corr_part_flow.sdc
-CORR_PART_BACKEND  = $(CORR_PART_FLOW_SDC) $(CORR_PART_SDC) flow/lib/clock.tcl
+CORR_PART_FLOW_SDC  = constraints/corr_part_flow.sdc
+CORR_PART_SHIFT_SDC = constraints/corr_part_shift.sdc
+CORR_PART_BACKEND   = $(CORR_PART_FLOW_SDC) $(CORR_PART_SDC) flow/lib/clock.tcl
 
 $(eval $(call layout,corr_part,cts,$(BUILD)/corr_part/place.odb,$(CORR_PART_FLOW_SDC)))
 
@@ -11,9 +12,17 @@ $(eval $(call layout,corr_part,route,$(BUILD)/corr_part/cts.odb,$(CORR_PART_FLOW
 $(BUILD)/corr_part/cts.stamp: $(CORR_PART_BACKEND)
 $(BUILD)/corr_part/route.stamp: $(CORR_PART_BACKEND) flow/lib/antenna.tcl
 
+# ECO
+# The routed layout is timed in both modes, as sign-off times it, and
+# whatever still fails is repaired there.
+$(eval $(call layout,corr_part,eco,$(BUILD)/corr_part/route.odb,$(CORR_PART_SDC)))
+
+$(BUILD)/corr_part/eco.stamp: $(CORR_PART_SHIFT_SDC) flow/lib/eco.tcl
+$(BUILD)/corr_part/eco.odb: export SHIFT_SDC = $(CORR_PART_SHIFT_SDC)
+
 # FINISHED LAYOUT
 # The finish reads the last routed stage and writes the final database and DEF.
-CORR_PART_FINISH_FROM = route
+CORR_PART_FINISH_FROM = eco
 
 $(BUILD)/corr_part/final.stamp: $(BUILD)/corr_part/$(CORR_PART_FINISH_FROM).odb flow/corr_part/finish.tcl \
         flow/corr_part/setup.tcl $(FLOW_LIB) $(CORR_PART_BACKEND) tools/flow.mk FORCE
@@ -44,7 +53,7 @@ corr_part-final: $(BUILD)/corr_part/final.gds
 # The top's floorplan takes the abstract of the latest stage that stands.
 CORR_PART_VIEWS_SDC = constraints/corr_part_views.sdc
 CORR_PART_VIEW_DIR  = $(BUILD)/corr_part/views
-CORR_PART_STAGES    = place cts route final
+CORR_PART_STAGES    = place cts route eco final
 CORR_PART_LATEST    = $(lastword place $(foreach stage,$(CORR_PART_STAGES),$(if $(wildcard $(BUILD)/corr_part/$(stage).odb),$(stage))))
 
 # $(1) view, $(2) stage, $(3) file, $(4) log
@@ -75,4 +84,4 @@ corr_part-views: $(CORR_PART_VIEWS)
 corr_part-signoff: $(CORR_PART_VIEWS) $(BUILD)/corr_part/synth.v
 	signoff run signoff/corr_part.toml --out $(BUILD)/signoff/corr_part
 
-.PHONY: corr_part-cts corr_part-route corr_part-final corr_part-views corr_part-signoff
+.PHONY: corr_part-cts corr_part-route corr_part-eco corr_part-final corr_part-views corr_part-signoff

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_modes route
+open_modes eco
 set ::clock_tree_built 1
 read_modes
 

@@ -8,14 +8,17 @@ XCOR_PART_GDS   ?= $(XCOR_PART_VIEWS)/corr_part.gds
 XCOR_PART_DEF   ?= $(BUILD)/corr_part/place.def
 XCOR_SHIFT_SDC  ?= constraints/xcor_shift.sdc
 XCOR_NETLIST     = $(BUILD)/xcor/synth.v
-XCOR_STAGES      = floorplan pdn place cts route final
+XCOR_STAGES      = floorplan pdn place cts route eco final
 
 $(eval $(call layout,xcor,floorplan,$(XCOR_NETLIST) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),))
 $(eval $(call layout,xcor,pdn,$(BUILD)/xcor/floorplan.odb $(XCOR_PART_LEF) $(XCOR_PART_LIBS),))
 $(eval $(call layout,xcor,place,$(BUILD)/xcor/pdn.odb flow/xcor/scan.tcl $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
 $(eval $(call layout,xcor,cts,$(BUILD)/xcor/place.odb $(XCOR_SHIFT_SDC) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
 $(eval $(call layout,xcor,route,$(BUILD)/xcor/cts.odb $(XCOR_SHIFT_SDC) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
-$(eval $(call layout,xcor,final,$(BUILD)/xcor/route.odb $(XCOR_SHIFT_SDC) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
+$(eval $(call layout,xcor,eco,$(BUILD)/xcor/route.odb $(XCOR_SHIFT_SDC) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
+$(eval $(call layout,xcor,final,$(BUILD)/xcor/eco.odb $(XCOR_SHIFT_SDC) $(XCOR_PART_LEF) $(XCOR_PART_LIBS),$(XCOR_SDC)))
+
+$(BUILD)/xcor/eco.stamp: flow/lib/eco.tcl
 
 $(foreach stage,$(XCOR_STAGES),$(BUILD)/xcor/$(stage).odb): export PART_LEF = $(XCOR_PART_LEF)
 $(foreach stage,$(XCOR_STAGES),$(BUILD)/xcor/$(stage).odb): export PART_VIEWS = $(XCOR_PART_VIEWS)
@@ -43,7 +46,7 @@ $(BUILD)/xcor/%.png: $(BUILD)/xcor/%.odb flow/xcor/image.tcl
 	$(call logged,QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/xcor STAGE=$* NETLIST=$(XCOR_NETLIST) \
 	    PART_LEF=$(XCOR_PART_LEF) $(PICTURE) -exit -no_init -no_splash -threads $(THREADS) flow/xcor/image.tcl,$(BUILD)/xcor/$*-picture.log)
 
-.PHONY: xcor-pictures xcor-signoff check-floorplan check-floorplan-selftest
+.PHONY: xcor-eco xcor-pictures xcor-signoff check-floorplan check-floorplan-selftest
 
 xcor-pictures: $(BUILD)/xcor/floorplan.png $(BUILD)/xcor/place.png $(BUILD)/xcor/route.png
 
