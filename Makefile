@@ -22,7 +22,7 @@ export PDK_ROOT FLOW_HOME THREADS
 .PHONY: all signoff corr_part-synth corr_part-floorplan corr_part-pdn corr_part-place xcor-synth clean test FORCE
 .DELETE_ON_ERROR:
 
-all: corr_part-views xcor-views xcor-pictures doc/xcor_layout.png
+all: corr_part-views xcor-views xcor-pictures doc/xcor_layout.png doc/corr_part_layout.png
 
 # STAMPS
 # A stamp holds the digest of a stage's inputs and its command, and is
@@ -92,6 +92,13 @@ $(BUILD)/corr_part/place.png: $(BUILD)/corr_part/picture.stamp
 corr_part-place: $(BUILD)/corr_part/place.png
 	@cat $(BUILD)/corr_part/place.summary
 
+# The README's picture of the partition, generated from its final layout and
+# committed, so that it shows without a build.
+doc/corr_part_layout.png: $(BUILD)/corr_part/final.odb flow/lib/picture.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/corr_part/final.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 \
+	    PICTURE_LEFS="$(CELL_LEFS) $(call SRAM_LEF,1P_256x64_c2_bm_bist)" \
+	    timeout 600 $(PICTURE) $(PICTURE_FLAGS) flow/lib/picture.tcl,$(BUILD)/corr_part/readme-picture.log)
+
 # LEVELS
 # Each level's later stages and checks live beside its flow scripts.
 include flow/xcor/xcor.mk
@@ -130,6 +137,47 @@ flow-checks-selftest: $(BUILD)/corr_part/pdn.odb $(BUILD)/corr_part/synth.v flow
 	$(call expect_stage_failure,macro_off_grid,check: [0-9]+ macro faults,$(CORR_PART_SDC),tests/cases/place_macro_off_grid.tcl)
 	$(call expect_stage_failure,supply_pin_open,check: [0-9]+ of [0-9]+ supply pins,$(CORR_PART_SDC),tests/cases/place_supply_pin_open.tcl)
 	@echo "place stage checks: every bad input stopped the stage"
+
+# ECO STAGE CHECKS
+# The ECO stage must repair a spoilt copy of each level's routed database,
+# and must stop where the repair can't close timing.
+ECO_SELFTEST      = $(BUILD)/ci/eco-checks
+CORR_PART_ECO_ENV = SHIFT_SDC=$(CORR_PART_SHIFT_SDC)
+XCOR_ECO_ENV      = NETLIST=$(XCOR_NETLIST) SDC_FILE=$(XCOR_SDC) SHIFT_SDC=$(XCOR_SHIFT_SDC) \
+                    PART_LEF=$(XCOR_PART_LEF) PART_VIEWS=$(XCOR_PART_VIEWS)
+
+# $(1) case, $(2) level, $(3) settings
+define eco_run
+	BUILD_DIR=$(ECO_SELFTEST)/$(1) $(3) $(PNR) $(PNR_FLAGS) flow/$(2)/eco.tcl > $(ECO_SELFTEST)/$(1)/eco.log 2>&1
+endef
+
+# $(1) case, $(2) level, $(3) settings, $(4) script that spoils the database
+define expect_eco_repair
+	@rm -rf $(ECO_SELFTEST)/$(1) && mkdir -p $(ECO_SELFTEST)/$(1)
+	@cp $(BUILD)/$(2)/route.odb $(ECO_SELFTEST)/$(1)/
+	@BUILD_DIR=$(ECO_SELFTEST)/$(1) $(3) $(PNR) $(PNR_FLAGS) $(4) > $(ECO_SELFTEST)/$(1)/case.log 2>&1 || \
+	    { tail -n 20 $(ECO_SELFTEST)/$(1)/case.log; echo "$(1): the case could not be made"; exit 1; }
+	@grep '^eco case: [0-9]' $(ECO_SELFTEST)/$(1)/case.log
+	@$(call eco_run,$(1),$(2),$(3)) || { tail -n 20 $(ECO_SELFTEST)/$(1)/eco.log; echo "$(1): the ECO stage did not repair the case"; exit 1; }
+	@grep '^eco: to repair' $(ECO_SELFTEST)/$(1)/eco.log || { echo "$(1): the ECO stage found nothing to repair"; exit 1; }
+	@grep -E '^eco: ([0-9]+ cells added|(func|shift)_|hold cells)' $(ECO_SELFTEST)/$(1)/eco.log
+endef
+
+eco-selftest: $(BUILD)/corr_part/route.odb $(BUILD)/xcor/route.odb flow/lib/eco.tcl flow/corr_part/eco.tcl flow/xcor/eco.tcl \
+              tests/cases/eco_slow_setup_path.tcl tests/cases/eco_short_hold_path.tcl tests/cases/eco_late_inputs.sed
+	$(call expect_eco_repair,slow_setup_path,corr_part,SDC_FILE=$(CORR_PART_SDC) $(CORR_PART_ECO_ENV),tests/cases/eco_slow_setup_path.tcl)
+	$(call expect_eco_repair,short_hold_path,xcor,$(XCOR_ECO_ENV),tests/cases/eco_short_hold_path.tcl)
+	@rm -rf $(ECO_SELFTEST)/late_inputs && mkdir -p $(ECO_SELFTEST)/late_inputs
+	@cp $(BUILD)/corr_part/route.odb $(ECO_SELFTEST)/late_inputs/
+	sed -f tests/cases/eco_late_inputs.sed $(CORR_PART_SDC) > $(ECO_SELFTEST)/late_inputs/func.sdc
+	@! cmp -s $(ECO_SELFTEST)/late_inputs/func.sdc $(CORR_PART_SDC) || { echo "late_inputs: the case changed nothing"; exit 1; }
+	@if $(call eco_run,late_inputs,corr_part,SDC_FILE=$(ECO_SELFTEST)/late_inputs/func.sdc $(CORR_PART_ECO_ENV)); then \
+	    echo "late_inputs: the ECO stage passed a layout that it could not repair"; exit 1; fi
+	@grep '^Error: .*eco: still failing' $(ECO_SELFTEST)/late_inputs/eco.log || \
+	    { tail -n 20 $(ECO_SELFTEST)/late_inputs/eco.log; echo "late_inputs: no 'still failing' in the log"; exit 1; }
+	@echo "ECO stage checks: both spoilt layouts were repaired, the unrepairable one stopped the stage"
+
+.PHONY: eco-selftest
 
 # CONTINUOUS INTEGRATION
 # Each step is a make target of its own, run in order whatever the others
