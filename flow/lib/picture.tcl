@@ -7,7 +7,9 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} { $net destroySWires }
 }
 
+set width 2000
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
 set picture [file normalize $::env(PICTURE_FILE)]
 file delete $picture
-save_image -width 2000 $picture
+save_image -width $width $picture
 if {![file exists $picture]} { error "no picture written to $picture" }
