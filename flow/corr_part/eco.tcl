@@ -27,6 +27,7 @@ set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # TIMING BEFORE
+file delete -force $build_dir/eco_drc.rpt $build_dir/eco_antenna.rpt
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set before [eco_timing $modes $corners]
 set share_before [hold_share]
@@ -41,7 +42,9 @@ if {![llength $failures]} {
     global_route -start_incremental
 
     # LIMITS
-    if {[lsearch -regexp $failures {(slew|capacitance|fanout)$}] >= 0} { repair_design }
+    if {[lsearch -regexp $failures {(slew|capacitance|fanout)$}] >= 0} {
+        repair_design -slew_margin $::eco_limit_margin -cap_margin $::eco_limit_margin
+    }
 
     # SETUP
     if {[worst_slack -max] < 0} {

@@ -92,18 +92,28 @@ proc eco_rerouted {before} {
     return $rerouted
 }
 
+# LIMIT MARGIN
+# The extraction rules are nominal, and sign-off takes the slow corner's wires
+# at 1.12 times their capacitance, so a pin counts as over its slew or
+# capacitance limit once it is within 11% of it here.
+set ::eco_limit_margin 11
+
 # Worst setup and hold slack of each scene, and the slew, capacitance and
-# fanout violations of each mode.
+# fanout violations of each mode, the first two with the margin above.
 proc eco_timing {modes corners} {
     set figures [dict create]
+    set share [expr {$::eco_limit_margin / 100.0}]
     foreach mode $modes {
         foreach corner $corners {
             set scene ${mode}_$corner
             dict set figures $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
         }
         set_mode $mode
-        dict set figures $mode [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-            [sta::max_fanout_violation_count]]
+        set slews [sta::max_slew_violation_count]
+        if {$slews == 0 && [sta::max_slew_check_slack_limit] < $share} { set slews 1 }
+        set loads [sta::max_capacitance_violation_count]
+        if {$loads == 0 && [sta::max_capacitance_check_slack_limit] < $share} { set loads 1 }
+        dict set figures $mode [list $slews $loads [sta::max_fanout_violation_count]]
     }
     set_mode [lindex $modes 0]
     return $figures
