@@ -37,6 +37,12 @@ foreach inst [$block getInsts] {
     }
 }
 puts "route: $diodes diodes at the partitions' pins"
+
+# PORT DIODES
+# Sign-off's antenna check counts no diffusion at a port, so every input's
+# net gets a diode beside its pin too.
+source $flow_lib/antenna.tcl
+puts "route: [protect_inputs sg13g2_antennanp port_diode] diodes at the input ports"
 global_connect
 detailed_placement
 check_placement
