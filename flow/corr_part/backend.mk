@@ -63,10 +63,10 @@ define corr_part_view
 	    VIEW=$(1) VIEW_FROM=$(2) VIEW_FILE=$(3) $(PNR) $(PNR_FLAGS) flow/corr_part/views.tcl,$(4))
 endef
 
-$(BUILD)/corr_part/corr_part.lef: $(BUILD)/corr_part/$(CORR_PART_LATEST).odb flow/corr_part/views.tcl
+$(BUILD)/corr_part/corr_part.lef: $(BUILD)/corr_part/$(CORR_PART_LATEST).odb flow/corr_part/views.tcl flow/corr_part/abstract.tcl
 	$(call corr_part_view,lef,$(CORR_PART_LATEST),$@,$(BUILD)/corr_part/abstract.log)
 
-$(CORR_PART_VIEW_DIR)/corr_part.lef: $(BUILD)/corr_part/final.odb flow/corr_part/views.tcl
+$(CORR_PART_VIEW_DIR)/corr_part.lef: $(BUILD)/corr_part/final.odb flow/corr_part/views.tcl flow/corr_part/abstract.tcl
 	$(call corr_part_view,lef,final,$@,$(CORR_PART_VIEW_DIR)/lef.log)
 
 $(CORR_PART_VIEW_DIR)/corr_part_%.lib: $(BUILD)/corr_part/final.odb flow/corr_part/views.tcl $(CORR_PART_VIEWS_SDC)

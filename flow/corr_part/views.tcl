@@ -11,7 +11,7 @@ if {$view eq "lef"} {
     # TopMetal1 free for the top's corridor.
     read_views
     read_db $build_dir/$stage.odb
-    write_abstract_lef $file
+    source [file join [file dirname [info script]] abstract.tcl]
 } else {
     # TIMING VIEW
     # One corner a session: with several loaded, every view would take the
