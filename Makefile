@@ -19,7 +19,7 @@ FLOW_LIB = flow/lib/stage.tcl flow/lib/scan.tcl
 
 export PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: all signoff corr_part-synth corr_part-floorplan corr_part-pdn corr_part-place xcor-synth clean test FORCE
+.PHONY: all signoff record corr_part-synth corr_part-floorplan corr_part-pdn corr_part-place xcor-synth clean test FORCE
 .DELETE_ON_ERROR:
 
 all: corr_part-views xcor-views xcor-pictures doc/xcor_layout.png doc/corr_part_layout.png
@@ -251,6 +251,13 @@ signoff:
 	$(MAKE) corr_part-signoff
 	$(MAKE) xcor-signoff
 	$(MAKE) checks
+
+# RECORD
+# runs/signoff.csv is written from both levels' last whole runs and
+# committed; the record check of every later run compares with it.
+record:
+	python3 -B scripts/record_figures.py --report corr_part=$(BUILD)/signoff/corr_part/report.json \
+	    --report xcor=$(BUILD)/signoff/xcor/report.json --out runs/signoff.csv
 
 clean:
 	rm -rf $(BUILD)/corr_part $(BUILD)/xcor $(BUILD)/ci
