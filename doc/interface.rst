@@ -379,6 +379,9 @@ Requests that meet
 - ABORT against the end of a run: if ABORT is taken before FRAMES_DONE
   reaches N, the cause is ABORT; otherwise it has no effect. Both orders
   give a complete result stream.
+- ABORT and CLEAR_FLAGS in one write act in the same cycle. If the run still
+  ends with an overrun or a frame error, that event came first, so the write
+  clears its flag.
 - START and ABORT in one write while not busy: both are ignored and no flag is
   set. A CLEAR_FLAGS in the same write as a dropped START leaves dropped set,
   and a flag set in the same cycle as a CLEAR_FLAGS stays set.

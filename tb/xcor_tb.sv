@@ -12,6 +12,7 @@ module xcor_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int PAIRING_CYCLES = 300;
   localparam int REQUEST_CYCLES = 7;
+  localparam int FULL_FRAMES = 28;
 
   // PLUSARGS
   string test_name = "workload";
@@ -1669,6 +1670,103 @@ module xcor_tb;
     stop_stream();
   endtask
 
+  // ABORT AND CLEAR_FLAGS AGAINST A FRAME ERROR
+  // Both bits of one CONTROL write act in the same core cycle. A run that
+  // still ends with the frame error saw the error first, so the same write
+  // must have cleared its flag.
+  function automatic realtime next_ring_edge(realtime moment);
+    realtime last;
+    last = u_ring.last_edge_time;
+    return last + $ceil((moment - last) / RING_PERIOD - 0.001) * RING_PERIOD;
+  endfunction
+
+  // One run whose first frame is short on one side, with the write's last
+  // byte sampled delta ns after that frame's end. The frame is moved by up
+  // to one ring cycle so that the write can land there. STATUS is read once
+  // the drain has started, and a core reset then cuts the drain short.
+  task automatic abort_clear_trial(bit side_b, realtime delta, output bit late);
+    realtime start_edge;
+    realtime fall;
+    realtime write_edge;
+    realtime period;
+    int first_trigger;
+    int frame_cause;
+    int cause;
+    bit [31:0] flag;
+    bit [31:0] status;
+    string what;
+
+    frame_cause = side_b ? CAUSE_FRAME_B : CAUSE_FRAME_A;
+    flag = 1 << (side_b ? STATUS_FRAME_ERROR_B : STATUS_FRAME_ERROR_A);
+    period = side_b ? sb_period : sa_period;
+    offset_a = 0.0;
+    offset_b = 0.0;
+    set_frames(1);
+    start_run_timed(start_edge, first_trigger);
+
+    if (side_b)
+      beats_b[first_trigger] = BEATS - 1;
+    else
+      beats_a[first_trigger] = BEATS - 1;
+    fall = predicted_rise(side_b, first_trigger) + (BEATS - 1) * period;
+    write_edge = next_ring_edge(fall + delta);
+    if (side_b)
+      offset_b = write_edge - delta - fall;
+    else
+      offset_a = write_edge - delta - fall;
+    fall = predicted_rise(side_b, first_trigger) + (BEATS - 1) * period;
+
+    #(write_edge - 8 * RING_PERIOD - 1.0 - $realtime);
+    ring_write(REG_CONTROL, CONTROL_ABORT | CONTROL_CLEAR_FLAGS);
+    if (u_ring.last_byte7_time - write_edge > 0.01 || write_edge - u_ring.last_byte7_time > 0.01)
+      fail($sformatf("bench: ABORT sampled at %0.3f ns, planned %0.3f ns", u_ring.last_byte7_time,
+                     write_edge));
+
+    wait_drain_started();
+    read_status(status);
+    cause = status[7:4];
+    late = cause == frame_cause;
+    what = $sformatf("ABORT and CLEAR_FLAGS %0.1f ns after a short frame on %s", write_edge - fall,
+                     side_b ? "B" : "A");
+    note($sformatf("%s: cause %s, STATUS %h", what, cause_name(cause), status));
+    if (cause != CAUSE_ABORT && !late)
+      fail($sformatf("%s: cause %s", what, cause_name(cause)));
+    if (late && (status & flag) != 0)
+      fail($sformatf("%s: the run ended with %s, yet its flag is still set", what,
+                     cause_name(frame_cause)));
+    if ((status & STATUS_FLAGS & ~flag) != 0)
+      fail($sformatf("%s: other flags are set", what));
+
+    pulse_reset(0, RESET_MIN);
+    wait_core_ready();
+    model.frames_setting = 0;
+  endtask
+
+  // Halves the write's offset from the frame end until the cause turns from
+  // ABORT to the frame error, then tries offsets around that point, where
+  // the phase of the three clocks decides.
+  task automatic abort_clear_sweep(bit side_b);
+    realtime early;
+    realtime late_delta;
+    realtime delta;
+    bit late;
+    early = -400.0;
+    late_delta = 300.0;
+    while (late_delta - early > 10.0) begin
+      delta = (early + late_delta) / 2.0;
+      abort_clear_trial(side_b, delta, late);
+      if (late)
+        late_delta = delta;
+      else
+        early = delta;
+    end
+    if (early == -400.0 || late_delta == 300.0)
+      fail($sformatf("ABORT against a frame error on %s: no turn between %0.0f and %0.0f ns",
+                     side_b ? "B" : "A", -400.0, 300.0));
+    for (int i = 0; i < 6; i++)
+      abort_clear_trial(side_b, early - 5.0 + 4.0 * i, late);
+  endtask
+
   // FRAME ERRORS, PAIRING AND OVERRUN
   task automatic test_errors();
     run_outcome outcome;
@@ -1764,6 +1862,13 @@ module xcor_tb;
     stop_stream();
     wait_sensors_idle();
     expect_status(32'hFFFF_FFFF, status_of(CAUSE_OVERRUN_B), "CLEAR_FLAGS after overruns");
+
+    // ABORT and CLEAR_FLAGS in one write around a frame error, on each side
+    configure_stream(FRAME_PERIOD, 0.0, 0.0, 0, 1'b0);
+    start_stream($realtime + 500.0);
+    for (int side = 0; side < 2; side++)
+      abort_clear_sweep(side == 1);
+    stop_stream();
   endtask
 
   // ABORT
@@ -1790,20 +1895,23 @@ module xcor_tb;
     configure_stream(FRAME_PERIOD, 0.0, signed_random(50), 2, 1'b1);
     start_stream($realtime + 500.0);
 
-    // R5: the sensors stop after three frames of a 65,536-frame run
+    // R5: the sensors stop after 28 frames of full counts in a 65,536-frame run. The
+    // 14 level-1 bins take every level-1 accumulator past bit 27.
+    saturated_percent = 100;
     set_frames(MAX_FRAMES);
     start_run_timed(start_edge, first_trigger);
-    triggers_left = first_trigger + 3 - trigger_count;
+    triggers_left = first_trigger + FULL_FRAMES - trigger_count;
     wait_sensors_idle();
+    saturated_percent = 5;
     wait_ns(10_000.0);
     expect_status(32'h7, 32'h7, "R5: waiting for frames that never come");
-    expect_register(REG_FRAMES_DONE, 3, "R5: FRAMES_DONE before ABORT");
+    expect_register(REG_FRAMES_DONE, FULL_FRAMES, "R5: FRAMES_DONE before ABORT");
     ring_write(REG_CONTROL, CONTROL_ABORT);
     wait_stream(100_000.0, stream);
-    check_run(stream, start_edge, 1 << CAUSE_ABORT, 3, 3, "R5: ABORT after the sensors stop",
-              outcome);
+    check_run(stream, start_edge, 1 << CAUSE_ABORT, FULL_FRAMES, FULL_FRAMES,
+              "R5: ABORT after 28 frames of full counts", outcome);
     expect_status(32'hFFFF_FFFF, status_of(CAUSE_ABORT), "R5: after ABORT");
-    expect_register(REG_FRAMES_DONE, 3, "R5: FRAMES_DONE after ABORT");
+    expect_register(REG_FRAMES_DONE, FULL_FRAMES, "R5: FRAMES_DONE after ABORT");
 
     // ABORT in the clear
     start_stream($realtime + 500.0);
