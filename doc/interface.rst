@@ -319,6 +319,12 @@ in these steps:
 5. Drain. The result stream is sent on the result port. The run is busy until
    its last word is transferred.
 
+The drain follows the last frame after a fixed time. When frame N - 1 is issued
+as soon as both sides have finished it, the first word of the result stream is
+launched 540 or 541 ``core_clk`` cycles after the later of the two sensor clock
+edges that first sample ``fval`` low at the end of that frame. Which of the two
+it is depends on where the synchronizers sample the frame end.
+
 The run ends early on any of the causes below. The core then completes the
 frame that is being issued (if one is), disarms both sides, processes no
 further frame and drains. The header gives the cause and the number of frames

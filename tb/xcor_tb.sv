@@ -12,6 +12,8 @@ module xcor_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int PAIRING_CYCLES = 300;
   localparam int REQUEST_CYCLES = 7;
+  localparam int DRAIN_LATENCY_MIN = 540;
+  localparam int DRAIN_LATENCY_MAX = 541;
   localparam int FULL_FRAMES = 28;
 
   // PLUSARGS
@@ -931,6 +933,9 @@ module xcor_tb;
                cycles);
       $display("frame_cycles: earlier frames end at no point that the ports show");
       $display("FIGURE frame_cycles %0d", cycles);
+      if (cycles < DRAIN_LATENCY_MIN || cycles > DRAIN_LATENCY_MAX)
+        fail($sformatf("workload: first result word %0d cycles after the last frame, expected %0d to %0d",
+                       cycles, DRAIN_LATENCY_MIN, DRAIN_LATENCY_MAX));
     end
 
     expect_status(32'hFFFF_FFFF, status_of(CAUSE_DONE), "after the workload");
