@@ -80,3 +80,10 @@ reason = "the scan flops and chains are added in placement, so functional compar
 # 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# POWER
+# Averaged over the streaming part of the workload run, without the map load,
+# the arming and the drain.
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

@@ -116,3 +116,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and the top's own chains are added in placement, so functional comparisons hold the test inputs low"
+
+# POWER
+# Averaged over the streaming part of the workload run, without the map load,
+# the arming and the drain.
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

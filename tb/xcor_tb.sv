@@ -893,6 +893,8 @@ module xcor_tb;
     realtime start_edge;
     realtime later_fall;
     realtime launch;
+    realtime stream_start;
+    realtime stream_end;
     int first_trigger;
     int cycles;
     bit [31:0] status;
@@ -936,6 +938,17 @@ module xcor_tb;
       if (cycles < DRAIN_LATENCY_MIN || cycles > DRAIN_LATENCY_MAX)
         fail($sformatf("workload: first result word %0d cycles after the last frame, expected %0d to %0d",
                        cycles, DRAIN_LATENCY_MIN, DRAIN_LATENCY_MAX));
+
+      // streaming window, from the first frame's start to the end of the last frame's issue
+      stream_start = u_sensor_a.history[outcome.first_a].rise;
+      if (u_sensor_b.history[outcome.first_b].rise < stream_start)
+        stream_start = u_sensor_b.history[outcome.first_b].rise;
+      stream_end = later_fall + PIXELS * core_period;
+      $display("stream: frames %0d to %0d on A, %0d to %0d on B, issue of the last ends by %0.1f ns",
+               outcome.first_a, outcome.first_a + workload_frames - 1, outcome.first_b,
+               outcome.first_b + workload_frames - 1, stream_end);
+      $display("FIGURE stream_start_ns %0d", longint'($floor(stream_start)));
+      $display("FIGURE stream_end_ns %0d", longint'($floor(stream_end)));
     end
 
     expect_status(32'hFFFF_FFFF, status_of(CAUSE_DONE), "after the workload");
