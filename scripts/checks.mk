@@ -2,8 +2,9 @@ include tools/checks_tools.mk
 
 # PROJECT CHECKS
 # Scan shift, reset, clock trees, flat timing and TopMetal2 spacing, each on
-# both levels. A check that misses or cannot run fails its target after both
-# levels have been tried.
+# both levels, and the top's hand-off views and abstract read back. A check
+# that misses or cannot run fails its target after both levels have been
+# tried.
 CHECK_DIR      = $(BUILD)/checks
 CHECK_SELFTEST = $(CHECK_DIR)/selftest
 CHECK_KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -51,10 +52,10 @@ $(CHECK_DIR)/trial/%.spef: $(BUILD)/%.odb scripts/check_write_netlist.tcl
         check-clock-tree check-clock-tree-selftest check-flat-timing check-flat-timing-trial \
         check-flat-timing-selftest check-tm2-spacing check-tm2-spacing-selftest
 
-checks: check-scan-shift check-reset check-clock-tree check-flat-timing check-tm2-spacing check-views
+checks: check-scan-shift check-reset check-clock-tree check-flat-timing check-tm2-spacing check-views check-abstract
 
 checks-selftest: check-scan-shift-selftest check-reset-selftest check-clock-tree-selftest \
-                 check-flat-timing-selftest check-tm2-spacing-selftest check-views-selftest
+                 check-flat-timing-selftest check-tm2-spacing-selftest check-views-selftest check-abstract-selftest
 
 # SCAN SHIFT
 CHECK_SCAN        = python3 -B scripts/check_scan_shift.py $(CHECK_MODELS) --simulator "$(CHECK_SIM)"
