@@ -14,12 +14,18 @@ registers is in Cuttack-XCOR interface. This note covers how we build it.
 A measured figure below names the run, record or report that it comes from.
 Every other size, budget and count that the requirements do not fix is an
 estimate and is marked as one. Figures read from the kit's Liberty say so.
+Run closure-1 is the build of both levels on the top outline of commit
+``27c35cf`` and later, with margins of 10.08 and 11.34 um and quiet channels
+of 4.2 um.
 
 Levels
 ------
 
 The block is hardened in two levels. The partition is hardened once and placed
-four times.
+four times. The planned sizes are the estimates of 18,000 cells for the
+partition and 10,000 for the top. The cell counts in the locked limits (36,000
+and 20,000) are ceilings at twice each estimate, because synthesis settings
+alone can move a count by half.
 
 .. list-table::
    :header-rows: 1
@@ -27,28 +33,180 @@ four times.
    * - level
      - module
      - instances
-     - cells at synthesis (estimate)
+     - planned (estimate)
+     - at synthesis
+     - after routing
      - macros
    * - top
      - ``xcor``
      - 1
-     - 3,592 (10,000)
+     - 10,000
+     - 3,592 (970 flops)
+     - 6,604
      - ``u_buf_a``, ``u_buf_b`` (RM_IHPSG13_2P_512x32_c2_bm_bist),
        ``u_map`` (RM_IHPSG13_1P_256x32_c2_bm_bist)
    * - partition
      - ``corr_part``
      - 4 (``u_part0`` to ``u_part3``)
-     - 18,294 each (18,000)
+     - 18,000
+     - 18,367 (2,243 flops)
+     - 21,165
      - ``u_mem0`` to ``u_mem3`` (RM_IHPSG13_1P_256x64_c2_bm_bist)
+   * - flat, 4 x partition + top
+     -
+     -
+     - 82,000
+     - 77,060
+     - 91,264
+     - 19
+
+Counts are standard cells without fill, from the synthesis and final stage
+summaries of run closure-1. The requirements ask for about 82,000 placed cells
+in all. Synthesis comes to 6% under that, placement to 87,700 (7% over) and
+the routed layouts to 11% over it. The difference is added in the layout. From
+synthesis to routing the partition gains 2,798 cells: 851 tie cells (synthesis
+leaves one of each, and the layout splits them over the tied pins), 1,902
+buffers and inverters of the clock tree and timing repair, 36 antenna diodes
+and 9 others. The top gains 3,012: 557 tie cells, 1,887 buffers and inverters,
+226 delay cells, 338 antenna diodes and 4 others.
 
 The size parameter is ``LAGS``, the lags per level, and 6 to 10 are accepted.
 We set it to 10 from the first synthesis of the partition, which gave 14,634,
 16,732 and 18,294 cells at ``LAGS`` = 8, 9 and 10 (record Partition sizing by
 LAGS). At 10 the partition is closest to 18,000 cells. It has 2 x ``LAGS`` - 1
 = 19 multipliers and two banks of 19 40-bit accumulators, one bank per level.
+The RTL of run closure-1 synthesizes to 18,367.
 
-The top's own logic came to 3,592 cells (70,603 um2) at synthesis, well under
-the 10,000 of the estimate. Nothing was added to make up the difference.
+The top's own logic came to 3,592 cells (70,603 um2) at synthesis, about a
+third of the estimate, which overstated the capture, issue and ring logic.
+Nothing was added to make up the difference.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The tables below count the synthesized netlists of run closure-1 by unit. A
+named cell counts by its instance name. Synthesis leaves the combinational
+cells unnamed, so each of them counts with the unit whose registers or ports
+it feeds. Where it feeds two units, it counts with the one of them that also
+drives it, and logic that drives only macro pins counts with the unit that
+drives it. What still feeds two units or more is listed as shared. The
+functions are those of Cuttack-XCOR interface, by section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - function
+     - cells
+     - flops
+   * - ``u_cap_a``, ``u_cap_b``
+     - Sensor ports: capture, beat and frame checks, slot writes, write
+       pointer
+     - 354 each
+     - 118 each
+   * - ``u_issue``
+     - pairing, map lookup and the map's reads and writes, issue to the
+       partitions
+     - 934
+     - 304
+   * - ``u_run_ctrl``
+     - Run control: START, ABORT, arming, end causes, pairing check, FRAMES,
+       STATUS, FRAMES_DONE
+     - 650
+     - 88
+   * - ``u_drain``
+     - Result stream and Result port: header, packing of the drain bytes
+     - 475
+     - 100
+   * - ``u_ring_node``
+     - Register ring: packets, forwarding, node status, holding and staging
+       registers
+     - 540
+     - 143
+   * - ``u_ring_core``
+     - Registers: the request in ``core_clk``, register reads
+     - 184
+     - 35
+   * - synchronizers
+     - 28 two-flop synchronizers, every crossing between the four clocks
+     - 56
+     - 56
+   * - reset synchronizers
+     - Resets: one in each domain
+     - 8
+     - 8
+   * - clock muxes and gates
+     - four muxes on ``scan_mode``, three clock gates
+     - 7
+     -
+   * - SRAM wrappers
+     - ``u_buf_a``, ``u_buf_b``, ``u_map``, their tie-offs counted as shared
+     - 3 macros
+     -
+   * - scan outputs
+     - ``scan_out`` gated by ``scan_mode``
+     - 4
+     -
+   * - shared
+     - register decode used by two units, the tie cells
+     - 26
+     -
+   * - total
+     -
+     - 3,592
+     - 970
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition unit
+     - function
+     - cells
+     - flops
+   * - multipliers
+     - 19 radix-4 Booth 9 x 9 multipliers and the product register
+     - 7,147
+     - 342
+   * - accumulator banks
+     - ``u_acc0`` and ``u_acc1``, 2 x 19 accumulators of 40 bits with clear
+       and drain shift
+     - 9,735
+     - 1,520
+   * - record
+     - record registers at the macro pins, the current values, history shift,
+       sums and bin partial into the write data
+     - 737
+     - 246
+   * - control
+     - input register, pipeline stages, clear, macro enable, write and
+       address
+     - 220
+     - 50
+   * - drain
+     - ``u_drain``, the accumulator and sum sequence on ``drain_data``
+     - 394
+     - 83
+   * - reset synchronizer
+     - ``u_rst_sync``
+     - 2
+     - 2
+   * - clock gates
+     - five gates and their enables
+     - 9
+     -
+   * - scan outputs
+     - ``scan_out`` gated by ``scan_mode``
+     - 4
+     -
+   * - shared
+     - buffers and inverters of the value and record registers that feed both
+       the multipliers and the write data, the tie cells
+     - 119
+     -
+   * - total
+     -
+     - 18,367
+     - 2,243
 
 Clocks and modes
 ----------------
@@ -154,8 +312,9 @@ Counted from the edge m at which the map is read:
      - partition input register, the latest arrival that the requirements allow
 
 After the last pair the core releases the slot on both sides. ``pair_bin`` is
-1 on odd frames of the run. We expect ``frame_cycles`` of about 516 (estimate)
-against the limit of 600. The workload run of the testbench measures it.
+1 on odd frames of the run. We expected ``frame_cycles`` of about 516
+(estimate) against the limit of 600. The workload run of the testbench measures
+540 in run closure-1.
 
 Partition schedule
 ~~~~~~~~~~~~~~~~~~
@@ -295,8 +454,13 @@ by 40% of the height. The partitions fill the west 70% of the width over the
 full height as four horizontal slabs, ``u_part0`` at the south, and the top's
 logic and its three SRAMs fill the region under the notch. The outline thus
 follows from the partition's size, and the top floorplan derives it from the
-partition's abstract. The figures below are from the partition and top
-floorplan logs of runs place-1 and floorplan-1.
+partition's abstract.
+
+No supply ring lies outside the core, so the margins hold only the pins. Only
+the channel between ``u_part0`` and ``u_part1`` carries nets (sensor A). The
+two channels above it carry none and are just wide enough for the partitions'
+halos. The figures below are from the partition and top floorplan logs of run
+closure-1.
 
 .. list-table::
    :header-rows: 1
@@ -305,36 +469,51 @@ floorplan logs of runs place-1 and floorplan-1.
      - derivation
      - size
    * - partition core
-     - 298,407 um2 of cells (scan flops counted) and 4 x 784.48 x 118.78 um
+     - 298,066 um2 of cells (scan flops counted) and 4 x 784.48 x 118.78 um
        of macros at 54%, two macros wide plus the east end
      - 1,709.28 x 729.54 um
    * - partition die
      - core and a margin of one row and five sites
      - 1,714.08 x 737.10 um
-   * - slab pitch
+   * - margins
+     - pins only, 21 sites east and west, 3 rows north and south
+     - 10.08 um (x), 11.34 um (y)
+   * - sensor A channel
      - partition height and a channel of at most 20 um, on the 0.42 um grid
-     - 756.84 um (channel 19.74 um)
+     - 19.74 um (slab pitch 756.84 um)
+   * - quiet channels
+     - ``u_part1``/``u_part2`` and ``u_part2``/``u_part3``, no nets, two 2 um
+       halos on the 0.42 um grid
+     - 4.20 um
    * - column
-     - 4 x 737.10 + 3 x 19.74 um, rounded up to whole rows
-     - core height 3,008.88 um
-   * - notch west edge
-     - 20.16 um margin, partition and a 19.68 um channel
-     - x = 1,753.92 um
+     - 4 x 737.10 + 19.74 + 2 x 4.20 um, rounded up to 788 rows
+     - core height 2,978.64 um
+   * - lane beside the notch
+     - partition and a lane of at most 20 um, on the 0.48 um site grid
+     - 19.68 um, notch west edge at x = 1,743.84 um
    * - die
-     - notch west edge at 70% of the width, 22.68 um margin north and south
-     - 2,505.60 x 3,054.24 um
+     - notch west edge at 70% of the width, margins added
+     - 2,491.20 x 3,001.32 um
    * - notch
      - 30% x 40%, its south edge on a row boundary
-     - 751.68 x 1,220.94 um, south edge at y = 1,833.30 um
+     - 747.36 x 1,202.04 um, south edge at y = 1,799.28 um
    * - top region
-     - from the partitions' east edge to the core's, under the notch
-     - 751.20 x 1,810.62 um (1.360 mm2)
+     - from the partitions' east edge (x = 1,724.16 um) to the core's
+       (x = 2,481.12 um), from the core's south edge to the notch
+     - 756.96 x 1,787.94 um (1.353 mm2)
+
+The die is the L's bounding box, 7,476,888 um2 against the outline goal of
+7,590,000 um2 at most, and the L itself covers 6,578,532 um2. In run
+floorplan-1 the margins were 20.16 and 22.68 um and all three channels
+19.74 um, which gave a die of 2,505.60 x 3,054.24 um (7,652,701 um2), over the
+goal.
 
 The partition's width is set by two macros side by side with their 10 um halos
 (1,589 um of core) and an east end of at least 120 um for control, drain and
 ports. Its height follows from the area, which leaves a 492 um band between
-the macro rows. The slabs sit at y = 22.68, 779.52, 1,536.36 and 2,293.20 um,
-and their east edges at x = 1,734.24 um.
+the macro rows. The slabs sit at y = 11.34, 768.18, 1,509.48 and 2,250.78 um,
+and their east edges at x = 1,724.16 um. The last slab ends 2.10 um below the
+core's north edge.
 
 Partition
 ~~~~~~~~~
@@ -350,14 +529,16 @@ Top region
 ~~~~~~~~~~
 
 The SRAMs form a column 15 um from the region's east edge. From the south,
-``u_buf_b`` is placed in MX (pins north, y = 37.80 um), ``u_map`` in R0
-(pins south, toward the B buffer's address registers, y = 408.24 um) and
-``u_buf_a`` in R0 (pins south, y = 680.40 um), with bands of about 150 um
+``u_buf_b`` is placed in MX (pins north, y = 26.46 um), ``u_map`` in R0
+(pins south, toward the B buffer's address registers, y = 396.90 um) and
+``u_buf_a`` in R0 (pins south, y = 669.06 um), with bands of about 150 um
 between them. The bands hold the registers at the macro pins and the issue
-pipeline. West of the column a gap of about 35 um, the channel beside the
-notch included, takes ``u_part0``'s nets and the sensor B bus. The region
-above ``u_buf_a``, from y = 900 um to the notch, holds no macro and takes the
-rest of the top's logic.
+pipeline. Between the partitions' east edges and the column's halo a gap of
+41 um, the lane beside the notch included, takes ``u_part0``'s nets and the
+sensor B bus. The region above ``u_buf_a``, from y = 904 um to the notch,
+holds no macro and takes the rest of the top's logic. The rows beside the
+notch end two sites short of it, since the cells' NWell reaches 0.24 um past
+their outline and the serializer abuts the notch.
 
 Pins
 ~~~~
@@ -390,11 +571,11 @@ Channels and the TopMetal1 corridor
 The north-edge nets run over ``u_part3`` and ``u_part2`` on TopMetal1 in a
 corridor above the partitions' macro-free east ends, and on TopMetal2. The
 partition keeps that end free of TopMetal1, which leaves a corridor from
-x = 1,574.56 to 1,734.24 um (159.68 um, top floorplan log). The platform's own
-TopMetal1 pitch of 2.28 um is below the layer's width plus spacing, so the top
-floorplan lays the TopMetal1 tracks at the kit's 3.28 um pitch. We count tracks
-against nets at each cut (Metal2 and Metal4 at 0.48 um pitch, Metal3 and Metal5
-at 0.42 um).
+x = 1,564.48 to 1,724.16 um (159.68 um, top floorplan log of run closure-1).
+The platform's own TopMetal1 pitch of 2.28 um is below the layer's width plus
+spacing, so the top floorplan lays the TopMetal1 tracks at the kit's 3.28 um
+pitch. We count tracks against nets at each cut (Metal2 and Metal4 at 0.48 um
+pitch, Metal3 and Metal5 at 0.42 um).
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +600,16 @@ at 0.42 um).
 The usable count in the notch channel allows for the repeaters' pin access on
 Metal2 and the supply straps. At 51 of 54 this cut has the least margin in the
 floorplan. If the global route overflows there, ``u_part3``'s nets can use the
-9 spare tracks of the corridor. The floorplan check counts the tracks at every
-cut of the placed top.
+9 spare tracks of the corridor.
+
+The floorplan check counts nets against free tracks on the placed top, every
+100 um up the lane and halfway along the channels, and takes 70% of the free
+tracks as usable. It counts the Metal2 and Metal4 tracks over the partitions'
+east ends that their abstract leaves free all the way up, which the routed top
+uses. At placement in run closure-1 the worst lane cut, at y = 1,809.3 um,
+has 148 nets on 274 usable tracks (169 Metal2, 169 Metal4 and 54 TopMetal1
+free). The sensor A channel has 30 nets on 66 usable tracks, and the quiet
+channels carry no nets.
 
 Clocking
 --------
@@ -436,16 +625,16 @@ Budgets
      - skew
      - notes
    * - ``core_clk``
-     - 5.1 ns at most, flat (top 3.1 ns, partition 2.0 ns, estimates)
-     - 0.7 ns over every flop, flat (partition 0.25 ns, between partitions
-       0.15 ns, top flops 0.3 ns, estimates)
+     - 5.1 ns at most, flat (partition 2.5 ns, top to the partition pins
+       2.6 ns)
+     - 0.7 ns over every flop, flat (partition 0.25 ns)
      - matches the serializer's tree
    * - ``sa_clk``, ``sb_clk``
      - 2.7 ns at most
      - 0.5 ns
      - ``sa_clk`` includes the run along its channel
    * - ``ring_clk``
-     - about 2.5 ns (estimate, no limit)
+     - no limit
      - 0.8 ns
      - ports timed against the mean arrival
    * - ``scan_clk``
@@ -453,11 +642,89 @@ Budgets
      - taken up by hold repair
      - shift only
 
-Once a partition is hardened its internal latency is fixed, and the top
-balances its own flops to it. Skew figures count flops only. The SRAM offsets
-below are reported beside them. The arrivals of the built trees are in the
-records Early SRAM clock in the partition and Top level clock trees and
-routing.
+The flat figures are the limits. The partition's share is taken from its built
+tree. Its flops sit about 1.2 ns behind its early SRAM clocks by design (see
+SRAM clock offsets), which sets a floor under its latency, so its share is
+2.5 ns of insertion and 0.25 ns of skew rather than the 2.0 ns first
+estimated. The top's share, up to the partition pins, is the rest of the
+5.1 ns. Once a partition is hardened its internal latency is fixed, and the
+top balances its own flops to it. Skew figures count flops only, and the SRAM
+offsets are reported beside them.
+
+Built trees
+~~~~~~~~~~~
+
+The arrivals below are from the final layouts of run closure-1 in func mode.
+They are late arrivals with the 5% derate, on wires extracted with the flow
+platform's rules, as the clock tree check takes them. A partition's flops
+count from its clock pin, so the flat figure adds the top's arrival at each
+partition pin to the partition's arrival at each of its flops, over the top's
+565 ``core_clk`` flops and the partitions' 8,972. Because the partition's own
+figures start behind the driving cell of its constraints, the flat figure
+counts that cell's few tens of ps twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` (ns)
+     - slow
+     - typical
+     - fast
+   * - partition flops, from its pin
+     - 1.97 to 2.04, mean 2.01
+     - 1.27 to 1.33, mean 1.31
+     - 0.87 to 0.93, mean 0.91
+   * - partition SRAM clock pins, before that mean
+     - 1.20 to 1.26
+     - 0.78 to 0.81
+     - 0.54 to 0.55 (estimate)
+   * - top, at the partition pins
+     - 1.08 to 1.23
+     - 0.73 to 0.83
+     - 0.52 to 0.60
+   * - top, its own flops
+     - 3.29 to 3.37
+     - 2.13 to 2.20
+     - 1.46 to 1.51
+   * - flat insertion (limit 5.1)
+     - 3.05 to 3.37
+     - 1.99 to 2.20
+     - 1.39 to 1.53
+   * - flat skew (limit 0.7)
+     - 0.32
+     - 0.21
+     - 0.14
+
+The partition meets its share with 0.46 ns of insertion and 0.19 ns of skew to
+spare at slow. At slow the flat skew is 0.32 ns against 0.7 ns, a margin of
+0.38 ns. Its early end is ``u_part1/in_count_b_q[1]`` (3.05 ns), an input
+register of the partition whose clock pin the top reaches first, and its late
+end is ``u_issue.map_data[9]`` (3.37 ns), a register at the map's read port.
+The flat insertion stays 1.73 ns under its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, slow
+     - flops
+     - insertion (ns)
+     - skew (ns)
+     - SRAM write port, before the flops' mean (ns)
+   * - ``sa_clk``
+     - 128
+     - 1.78 to 1.82
+     - 0.04
+     - 0.68 (``u_buf_a``)
+   * - ``sb_clk``
+     - 128
+     - 1.68 to 1.69
+     - 0.02
+     - 0.85 (``u_buf_b``)
+   * - ``ring_clk``
+     - 149
+     - 1.54 to 1.60
+     - 0.05
+     -
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -535,8 +802,8 @@ buys differs:
   which still leaves about 6.3 ns for logic.
 - On the buffers' write ports the same offset was planned on ``sa_clk`` and
   ``sb_clk``. As built, the sensor muxes sit too close to those pins for it,
-  and the write ports are 0.61 and 0.94 ns early (record Top level clock trees
-  and routing), with hold repair covering the rest.
+  and the write ports are 0.68 and 0.85 ns early at slow (run closure-1, Built
+  trees), with hold repair covering the rest.
 
 Hold at the output registers is not at risk, since the fastest read access is
 1.85 ns at fast.
@@ -583,10 +850,10 @@ floorplan.
 - ``scan_en`` gets its own buffer tree, and the clock gates take their test
   enable from it.
 
-A partition has 2,243 flops at synthesis, stitched into chains of 560 and 561
-flops (place-1). Chains 0 to 3 of the top are therefore about 2,240 flops
-long, 112 us a load at 20 MHz. The top's own 970 flops make the other four
-chains much shorter.
+A partition has 2,243 flops at synthesis, stitched into chains of 560, 561,
+561 and 561 flops (run closure-1). Chains 0 to 3 of the top are therefore
+2,240 and 2,244 flops long, 112 us a load at 20 MHz. The top's own 970 flops
+make chains 4 to 7 of 565, 128, 128 and 149 flops.
 
 Power grid and IR drop
 ----------------------
@@ -631,11 +898,10 @@ Utilization
 Utilization counts standard-cell and macro area over core area. The flat
 figure of the top counts every cell and macro inside the L, the partitions'
 placed contents included, over the L's core area. That is the die less a
-margin along the outer edges (20.16 um east and west, 22.68 um north and
+margin along the outer edges (10.08 um east and west, 11.34 um north and
 south). Along the notch's inner edges the core reaches the die edge, so that
-the channel beside the notch can hold its repeaters. The top region's own
-density is low because the partitions set the outline, and it is recorded
-beside the flat figure. A figure over the die area is lower and is not used.
+the lane beside the notch can hold its repeaters. A figure over the die area
+is lower and is not used.
 
 .. list-table::
    :header-rows: 1
@@ -647,19 +913,33 @@ beside the flat figure. A figure over the die area is lower and is not used.
      - source
    * - partition
      - 1.247 mm2
-     - 54%
-     - 53.8% at floorplan, 55.0% after placement
-     - run place-1
+     - 54%, within 1.5 points
+     - 53.8% at floorplan, 55.0% after placement, 55.6% after routing
+     - run closure-1, floorplan log, floorplan check, final summary
    * - top, flat over the L's core area
-     - 6.541 mm2
-     - 50%
-     - 49.0%
-     - run floorplan-1, floorplan check
+     - 6.482 mm2
+     - 50%, within 1.0 point
+     - 49.3% after placement, 49.9% after routing
+     - run closure-1, floorplan check
    * - top region alone
-     - 1.360 mm2
+     - 1.353 mm2
      - 36% (estimate)
-     - 34.2%
-     - run floorplan-1, floorplan check
+     - 33.3% after placement, 34.2% after routing
+     - run closure-1, floorplan check
+
+The flat figure is a mean over two parts of the L whose sizes are fixed. The
+partitions' column, 1,733.76 um wide over the core's height (5.164 mm2), is
+53.1% full. The top region under the notch holds the top's 0.451 mm2 of cells
+and SRAMs at placement. The partitions set the column and the serializer sets
+the notch, so the top region can not shrink to the top's logic, which came to
+about a third of its estimate. That region is only a third full, which keeps
+the flat figure just under 50%.
+
+The floorplan check holds the flat figure to 50% within 1.0 point, because the
+column fixes it to within a point of the target. It holds the partition to 54%
+within 1.5 points, because the partition's core is sized at 54% of the
+synthesized cells with their scan flops and repair in placement adds about a
+point.
 
 Sizes and margins
 -----------------
@@ -672,29 +952,37 @@ Sizes and margins
      - limit
      - source
    * - partition cells
-     - 18,294 (2,243 flops) at ``LAGS`` = 10
-     - closest to 18,000
-     - record Partition sizing by LAGS
+     - 18,367 (2,243 flops) at ``LAGS`` = 10, 21,165 after routing
+     - 18,000 (estimate)
+     - run closure-1, synthesis and final summaries
    * - top cells
-     - 3,592 (970 flops), estimate was 10,000
-     -
-     - top synthesis summary
+     - 3,592 (970 flops), 6,604 after routing
+     - 10,000 (estimate)
+     - run closure-1, synthesis and final summaries
+   * - placed cells, flat
+     - 91,264
+     - about 82,000
+     - run closure-1, final summaries
    * - partition outline
      - 1,714.08 x 737.10 um
      - 54% utilization
-     - run place-1
+     - run closure-1
    * - outline
-     - 2,505.60 x 3,054.24 um, notch 751.68 x 1,220.94 um
-     - partitions' column at 70%
-     - run floorplan-1
+     - 2,491.20 x 3,001.32 um (7,476,888 um2), notch 747.36 x 1,202.04 um
+     - 7,590,000 um2, partitions' column at 70%
+     - run closure-1
    * - channels
-     - 19.74 um between partitions, 19.68 um beside the notch
+     - 19.74 um (sensor A), 4.20 um (quiet), 19.68 um beside the notch
      - 20 um
-     - run floorplan-1
+     - run closure-1
+   * - ``core_clk`` flat insertion and skew, slow
+     - 3.05 to 3.37 ns, 0.32 ns
+     - 5.1 ns, 0.7 ns
+     - run closure-1, Built trees
    * - ``frame_cycles``
-     - about 516
+     - 540
      - 600
-     - estimate
+     - run closure-1, workload run
    * - level-1 region sum
      - 99.2% of 40 bits
      - no wrap at 65,536 frames
@@ -703,10 +991,10 @@ Sizes and margins
      - 99.6% of 24 bits
      - no wrap
      - exact
-   * - notch channel tracks
-     - 51 of about 54
+   * - lane tracks
+     - 148 nets on 274 usable tracks at the worst cut
      - no overflow
-     - estimate
+     - run closure-1, floorplan check
    * - corridor tracks
      - 39 of 48
      - no overflow
@@ -719,7 +1007,7 @@ Sizes and margins
      - insertion less 0.6 ns
      - 0.35 ns hold margin
      - estimate
-   * - IR drop per level
-     - 1.5%
-     - 3% in all
-     - to be measured
+   * - IR drop per level, worst rail
+     - 0.06% partition, 0.09% top
+     - 1.5% a level, 3% in all
+     - run closure-1, sign-off
