@@ -6,21 +6,26 @@ pixel buses of sensors A and B, is set up over the register ring, and returns
 its results on a 32-bit valid/ready port to the serializer. It is delivered as
 one hard block in IHP SG13G2, routed up to TopMetal2. Its outline is an L
 whose northeast notch (30% of the width by 40% of the height) holds the
-serializer. The bounding box is 2,505.60 x 3,054.24 um and the notch
-751.68 x 1,220.94 um, with its west edge at x = 1,753.92 um and its south edge
-at y = 1,833.30 um (top floorplan, run floorplan-1).
+serializer. The bounding box is 2,491.20 x 3,001.32 um and the notch
+747.36 x 1,202.04 um, with its west edge at x = 1,743.84 um and its south edge
+at y = 1,799.28 um (top floorplan, run closure-1). The L covers
+6,578,532 um2 of the 7,476,888 um2 box.
 
 The behaviour at the ports is specified in Cuttack-XCOR interface. Figures
-that the layout has not yet measured are marked as estimates.
+below are from run closure-1, the build of both levels on the outline above.
+Figures that the layout has not measured are marked as estimates.
 
 Hand-off views
 --------------
 
-Every view is to be built by make from a clean checkout. So far the top's
-layout stages end in its routed and filled database, from which the GDS is
-streamed, and the GDS is the only one of the block's own views with a target.
-The partition's views are built as well, since the top's layout and sign-off
-read them.
+Every view is built by make from the final layout of the top. Two checks read
+the views back. The views check compares the LEF, the three Liberty views, the
+netlist, the SPEF and both mode SDCs with the routed DEF and database. It
+compares ports by name, direction and width, pin shapes by layer and place,
+the nets, and each port arc of a Liberty view with the layout's own timing at
+that corner. The abstract check reads the
+LEF alone and holds it to the layout's notch and supply pins and to the
+netlist's ports.
 
 .. list-table::
    :header-rows: 1
@@ -28,46 +33,109 @@ read them.
    * - view
      - content
      - built by
-     - status
+     - status in run closure-1
    * - GDS
      - the merged layout, the kit's cells, the SRAMs and the partition's GDS
-       included
-     - ``make build/xcor/final.gds``, also needed by ``make xcor-signoff``
-     - built from the last routed top; DRC and LVS clean in the whole
-       sign-off (record First whole sign-off of both levels)
+       included, with the L drawn as the cell boundary and the notch open
+     - ``make build/xcor/final.gds``, copied by ``make xcor-views``
+     - Built. DRC and LVS did not report in run closure-1 (see Sign-off).
    * - LEF
-     - the abstract, with pins and obstructions up to TopMetal2 over the
-       bounding box; the notch is blocked inside it on every layer
+     - the abstract, described below
      - ``make xcor-views``, into ``build/xcor/views/``
-     - built from the final layout
+     - Built. The views check (120 pins, 362 shapes) and the abstract check
+       (6 items) pass.
    * - Liberty
-     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C),
-       each written in its own session from the clocks alone
+     - slow, typical and fast, each written in its own session from the
+       clocks alone
      - ``make xcor-views``
-     - built from the final layout
+     - Built. The views check passes, 162 arc comparisons within 20 ps or
+       5%.
    * - netlist
      - Verilog, the top's cells and four instances of ``corr_part``, scan
        inserted
      - ``make xcor-views``
-     - built from the final layout
+     - Built. The views check passes on its ports.
    * - SPEF
-     - extracted parasitics of the top, one extraction with the flow
-       platform's rules (sign-off extracts each corner afresh)
+     - extracted parasitics of the top, one extraction
      - ``make xcor-views``
-     - built from the final layout
+     - Built. The views check finds a D_NET for each of the 6,488 routed
+       nets.
    * - SDC
      - the ``func`` and ``shift`` modes, with the port budgets below
      - copied by ``make xcor-views`` from ``constraints/``
-     - built
+     - Built. The views check matches every port pattern.
    * - partition views
      - ``corr_part`` abstract, GDS and Liberty (slow, typical, fast)
      - ``make corr_part-views``, into ``build/corr_part/views/``
-     - built from the routed partition
+     - Built from the routed partition and read by the top's layout and
+       sign-off.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off of the partition in run closure-1 passed every check but
+``record``, which failed on the count of endpoints under exceptions (154
+against the 42 recorded). The whole sign-off of the top ended with exit
+status 143 before DRC and LVS reported. Of its checks that finished, 24
+passed and two failed:
+
+- The antenna check failed on one net, ``sa_data[1]``, on Metal3 at
+  ``hold3456/A`` with a ratio of 219 against 200.
+- The electrical check failed on one pin, ``u_map.u_macro/A_DOUT[15]``, with
+  64.8 fF against its 64 fF limit at slow in both modes.
+
+Timing, clocks, IR drop and routing passed. The GDS of run closure-1 has
+therefore not been through DRC and LVS.
+
+Corners and extraction
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - cells
+     - SRAMs
+     - partition
+   * - ``xcor_slow.lib``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - ``corr_part_slow.lib``
+   * - ``xcor_typ.lib``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - ``corr_part_typ.lib``
+   * - ``xcor_fast.lib``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - ``corr_part_fast.lib``
+
+Each Liberty view comes from its own extraction of the final layout with the
+flow platform's rules (``rcx_patterns.rules``), which are nominal. The SPEF is
+one more extraction with the same rules and serves every corner. The views
+therefore carry nominal wires at every corner, while sign-off extracts afresh
+and times slow with max RC and fast with min RC (1.12 and 0.88 times the
+rules' capacitance).
 
 The kit's SRAM fast views are characterized at 1.32 V and -55 C, not -40 C.
 The block's fast Liberty and fast timing therefore combine cells at -40 C with
-macros at -55 C. Hold figures that involve the 19 macros at the fast corner
-are estimates on that account.
+macros at -55 C, and every fast-corner figure through one of the 19 macros is
+an estimate on that account.
+
+Abstract
+~~~~~~~~
+
+The LEF's SIZE is the bounding box, 2,491.20 x 3,001.32 um. The L itself is a
+polygon on the OVERLAP layer, and the obstructions on every routing layer,
+Metal1 to TopMetal2, cover the L alone, so the notch is free for the
+serializer. Each of the 35 result pins, which lie inside the box just south of
+the notch, has an opening from the pin to the notch on its own layer. The GDS
+draws the same L on the kit's cell boundary layer.
+
+The notch's keep-out is the box from (1,743.84, 1,799.28) to
+(2,491.20, 3,001.32) um. Inside the block it holds no rows, no cells and no
+wires on any layer. The rows beside the notch end two sites short of its west
+edge, since the cells' NWell reaches 0.24 um past their outline.
 
 Pins
 ----
@@ -79,25 +147,25 @@ Pins
      - ports
      - position and layers
    * - west, at the channel between ``u_part0`` and ``u_part1``
-     - ``sa_clk``, ``sa_rst_n``, ``sa_data[15:0]``, ``sa_fval``, ``sa_lval``
-     - y = 761.88 to 777.84 um, Metal3 and Metal5
+     - ``sa_clk``, ``sa_rst_n``, ``sa_fval``, ``sa_lval``, ``sa_data[15:0]``
+     - y = 750.54 to 766.50 um, Metal3 and Metal5
    * - south, west of the alignment buffers
-     - ``sb_clk``, ``sb_rst_n``, ``sb_data[15:0]``, ``sb_fval``, ``sb_lval``
-     - x = 1,742.40 to 1,760.64 um, Metal2 and Metal4
+     - ``sb_clk``, ``sb_rst_n``, ``sb_fval``, ``sb_lval``, ``sb_data[15:0]``
+     - x = 1,735.20 to 1,753.44 um, Metal2 and Metal4
    * - notch, south-facing edge
-     - ``res_data[31:0]``, ``res_last``, ``res_valid``, ``res_ready``
-     - x = 2,087.04 to 2,152.32 um, Metal2 and Metal4
+     - ``res_valid``, ``res_ready``, ``res_last``, ``res_data[31:0]``
+     - x = 2,079.84 to 2,145.12 um, Metal2 and Metal4
    * - north, west of the notch
      - ``core_clk``, ``core_rst_n``, ``ring_*``, ``scan_*``
-     - x = 1,585.88 to 1,723.64 um, TopMetal1
+     - x = 1,576.04 to 1,713.80 um, TopMetal1
 
-The result port faces the serializer across the notch's south-facing edge. Its
-35 pins lie in one row centred on that edge, at 1.92 um pitch, with the layers
-alternating between Metal2 and Metal4. Each pin is 0.2 um wide and 1.0 um long,
-centred at y = 1,832.50 um, so it ends 0.3 um short of the notch. Since the
-block's die is the L's bounding box, these pins lie inside it rather than on
-its boundary. The west-facing edge of the notch carries no pins. From west to
-east the order is:
+Positions are pin centres, read from the routed top's DEF, and the LEF holds
+the same shapes (views check). The result port faces the serializer across the
+notch's south-facing edge. Its 35 pins lie in one row centred on that edge, at
+1.92 um pitch, with the layers alternating between Metal2 and Metal4. Each pin
+is 0.2 um wide and 1.0 um long, centred at y = 1,798.48 um, so it ends 0.3 um
+short of the notch. The west-facing edge of the notch carries no pins. From
+west to east the order is:
 
 .. list-table::
    :header-rows: 1
@@ -106,20 +174,17 @@ east the order is:
      - x of pin centre (um)
      - layer
    * - ``res_valid``
-     - 2,087.04
+     - 2,079.84
      - Metal2
    * - ``res_ready``
-     - 2,088.96
+     - 2,081.76
      - Metal4
    * - ``res_last``
-     - 2,090.88
+     - 2,083.68
      - Metal2
    * - ``res_data[0]`` to ``res_data[31]``
-     - 2,092.80 + 1.92 n for ``res_data[n]``, up to 2,152.32
+     - 2,085.60 + 1.92 n for ``res_data[n]``, up to 2,145.12
      - Metal4 for even n, Metal2 for odd n
-
-These positions are read from the routed top's DEF and are fixed by its
-floorplan. They will also be in the LEF once it is built.
 
 Clocks
 ------
@@ -141,7 +206,7 @@ Clocks
      - 0.5 ns
    * - ``ring_clk``
      - 25 MHz
-     - about 2.5 ns (estimate)
+     - no limit
      - 0.8 ns
    * - ``scan_clk``
      - 20 MHz, scan shift only
@@ -149,70 +214,224 @@ Clocks
      -
 
 The four functional clocks are asynchronous to each other, and the block
-synchronizes every crossing itself. The result and ring port budgets count
-from the mean clock arrival at the block's port registers. The serializer's
-tree must therefore match the block's measured ``core_clk`` insertion, which
-is reported with the views. The SRAM clock pins are clocked about 1.1 ns
-early at slow by design. This offset is reported beside the skew and is not
-part of it.
+synchronizes every crossing itself. In run closure-1 the flat ``core_clk``
+tree, the partitions' flops included, reaches its flops at 3.05 to 3.37 ns at
+slow with 0.32 ns of skew (Cuttack-XCOR plan, section Built trees). The SRAM
+clock pins are clocked about 1.2 ns early at slow by design. This offset is
+reported beside the skew and is not part of it.
 
-Port budgets
-------------
+Result port clock
+~~~~~~~~~~~~~~~~~
+
+The result port's budgets count from the mean ``core_clk`` arrival at the
+top's own registers, and the serializer matches its tree to that arrival. The
+registers at the port are the 34 flops that drive ``res_valid``, ``res_last``
+and ``res_data``, and the 74 flops whose inputs ``res_ready`` reaches (those
+34, the drain's word and state registers, and the run control's state).
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - corner
+     - mean of the top's ``core_clk`` registers
+     - flops driving the outputs
+     - flops taking ``res_ready``
+   * - slow
+     - 3.25 ns
+     - 3.21 to 3.23 ns
+     - 3.21 to 3.23 ns
+   * - typical
+     - 2.03 ns
+     - 2.01 to 2.02 ns
+     - 2.01 to 2.02 ns
+   * - fast
+     - 1.34 ns
+     - 1.33 ns
+     - 1.33 ns
+
+Arrivals count from the block's ``core_clk`` pin, midway between early and
+late, as the timing run of the closure-1 sign-off gives them (slow with max
+RC, fast with min RC, 5% derates). The port's registers lie within 0.04 ns of
+the mean at every corner. The constraints take the register nearest the mean
+as the budgets' reference pin (``u_issue.pair_count_b[6]`` at slow). A
+serializer whose registers are clocked later or earlier than the mean moves
+the port budgets below by the difference.
+
+Port budgets
+------------
+
+Every port is timed with an sg13g2_buf_4 driver and a 10 fF load. The
+budgets below are those of the constraints and of the sign-off configuration,
+which holds the constraints to them. A budget against the mean arrival counts
+from the mean clock arrival at the block's own registers of that clock. The
+sensor window holds at the block's pins, so the chip must route each sensor's
+data and forwarded clock from the pads to the block with matched delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
      - clock
      - input delay
      - output delay
      - reference
-   * - ``sa_data``, ``sa_fval``, ``sa_lval`` (and ``sb_*`` alike)
+   * - func
+     - ``sa_data``, ``sa_fval``, ``sa_lval`` (and ``sb_*`` alike)
      - ``sa_clk`` (``sb_clk``)
      - 1.0 ns min, 5.0 ns max
      -
      - the forwarded clock at the block's pin
-   * - ``res_ready``, ``res_data``, ``res_last``, ``res_valid``
+   * - func
+     - ``res_ready``, and ``res_data``, ``res_last``, ``res_valid``
      - ``core_clk``
      - 0 min, 3.0 ns max
      - 0 min, 3.0 ns max
-     - mean clock arrival
-   * - ``ring_in_*``, ``ring_out_*``
+     - mean arrival
+   * - func
+     - ``ring_in_*``, and ``ring_out_*``
      - ``ring_clk``
      - 0 min, 18 ns max
      - 0 min, 18 ns max
-     - mean clock arrival
-   * - ``scan_in``, ``scan_out``
+     - mean arrival
+   * - func
+     - ``scan_out``
+     -
+     -
+     - 8.333 ns at most from the last flop, without clock latency
+     - none
+   * - shift
+     - ``scan_in``, ``sa_data``, ``sa_fval``, ``sa_lval``, ``sb_*`` alike,
+       ``res_ready``, ``ring_in_*``
      - ``scan_clk``
      - 0 min, 10 ns max
+     -
+     - mean arrival
+   * - shift
+     - ``scan_out``, ``res_*`` outputs, ``ring_out_*``
+     - ``scan_clk``
+     -
      - 0 min, 10 ns max
-     - mean clock arrival
+     - mean arrival
 
-Every port is timed with an sg13g2_buf_4 driver and a 10 fF load. The sensor
-window holds at the block's pins, so the chip must route each sensor's data
-and forwarded clock from the pads to the block with matched delay. The scan
-budgets are the block's own choice, since the requirements give none.
+In func mode ``scan_in`` is held at 0, and ``scan_out`` is gated by
+``scan_mode``, so it stays low. Its bound only keeps each chain's last flop
+close to its pin. The scan budgets are the block's own choice, since the
+requirements give none.
+
+The resets are asynchronous, so they have no budget. Each is bounded to one
+period of its domain's clock in func mode (8.333 ns for ``core_rst_n``, 10 ns
+for ``sa_rst_n`` and ``sb_rst_n``, 40 ns for ``ring_rst_n``) and to 10 ns in
+shift, without clock latency, and has no hold check. Its release is left to
+the synchronizers.
 
 Resets
 ------
 
 ``core_rst_n``, ``sa_rst_n``, ``sb_rst_n`` and ``ring_rst_n`` are active low.
-Each is asserted asynchronously and released through a synchronizer in its
-own domain. Each must be held low for the minimum length given in Cuttack-XCOR
-interface, section Resets, which also says what a reset of one domain alone
-does and when its port accepts again. A reset never clears the offset map. In
-scan mode the synchronizers are bypassed and the tester drives the resets
-directly.
+Each is asserted asynchronously and released through a two-flop synchronizer
+in its own domain. Each must be held low for at least 200 ns, which covers
+five ``ring_clk`` cycles. A sensor clock must run across the release of its
+side's reset. A reset never clears the offset map.
+These rules are in Cuttack-XCOR interface, sections Resets and Sensor ports,
+which also say what a reset of one domain alone does.
+
+The interface fixes no order between the four resets. After power-up we
+release them in this order, which avoids dropped packets and a run that ends
+at once:
+
+1. ``sa_rst_n`` and ``sb_rst_n``, with both sensor clocks running. A START
+   taken while a side is still in reset ends at arming with RESET_A or
+   RESET_B.
+2. ``core_rst_n``. The core accepts a WRITE or FETCH whose byte 0 is sampled
+   on the first ``ring_clk`` edge after the release, or later. Until the core
+   is ready the ring node drops WRITE and FETCH packets and sets
+   ``core_dropped``, and bit 0 of the node status (``core_ready``) shows when
+   it accepts.
+3. ``ring_rst_n``. The node accepts a packet whose byte 0 is sampled on the
+   third ``ring_clk`` edge after the release, or later.
+
+Then the map and FRAMES are written and the run is started. In scan mode the
+synchronizers are bypassed and the tester drives the resets directly.
+
+Scan
+----
+
+Scan is full, with eight chains from ``scan_in[n]`` to ``scan_out[n]``. The
+tester shifts on ``scan_clk`` with ``scan_mode`` and ``scan_en`` both at 1.
+Chains 0 to 3 run through chain n of each partition in series, from
+``u_part0`` to ``u_part3``. Chains 4 to 7 hold the top's own flops, one clock
+domain a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+     - content
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 2,240
+     - 4 x 560, partition chain 0
+   * - 1 to 3
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 2,244 each
+     - 4 x 561, partition chains 1 to 3
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 565
+     - the top's ``core_clk`` flops
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 128
+     - the ``sa_clk`` flops
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 128
+     - the ``sb_clk`` flops
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 149
+     - the ``ring_clk`` flops
+
+Lengths are from the chain files of both levels' layouts in run closure-1,
+and the floorplan check's walk of the placed top finds the same. A load of
+the longest chain takes 112 us at 20 MHz. Shifting a pattern through every
+chain was last checked on the layouts of the first whole sign-off (record
+First whole sign-off of both levels).
 
 Power
 -----
 
 The block has one supply, ``VDD``, with ground ``VSS``. The SRAMs' array
 supply is joined to ``VDD`` inside the block. The supply pins are the block's
-TopMetal2 straps. Since no layer lies above TopMetal2, the chip's grid meets
-them at the block's edges or continues them. Where a TopMetal2 line wider than
-5 um runs beside another for over 50 um, the two must keep 5 um apart (the
-kit's TM2.bR), which also holds between the chip's straps and the block's.
+TopMetal2 straps, 4 um wide and running east-west at a pitch of 63.07 um,
+each ``VSS`` strap 8 um below its ``VDD`` strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps under the notch, full width
+     - straps west of the notch, x = 0 to 1,741.84 um
+   * - ``VDD``
+     - TopMetal2
+     - 28, y = 64.54 to 1,771.43 um
+     - 19, y = 1,830.50 to 2,969.76 um
+   * - ``VSS``
+     - TopMetal2
+     - 28, y = 56.54 to 1,763.43 um
+     - 19, y = 1,822.50 to 2,961.76 um
+
+The y ranges run from the lowest strap's south edge to the highest strap's
+north edge, as the LEF gives them. The straps west of the notch stop 2 um
+short of its west edge. Since no layer lies above TopMetal2, the chip's grid
+meets them at the block's edges or continues them. Where a TopMetal2 line
+wider than 5 um runs beside another for over 50 um, the two must keep 5 um
+apart (the kit's TM2.bR), which also holds between the chip's straps and the
+block's.
 
 The static drop inside the block is at most 3% per rail from its supply pins
 to any cell, shared 1.5% to the top's grid and 1.5% to the partitions' grids.
