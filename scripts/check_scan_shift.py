@@ -77,8 +77,28 @@ class Design:
             return None
         return pins[pin_bit][0]
 
+    def from_port(self, drivers, net, port):
+        """Whether a net comes from the input port, straight or through buffers."""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net == port:
+                return True
+            source = drivers.get(net)
+            if source is None:
+                return False
+            if source[0] == "assign":
+                net = source[1]
+                continue
+            name, cell, pin, pins = source
+            if not re.match(r"sg13g2_buf", cell):
+                return False
+            net = self.connection(cell, pins, "A")
+        return False
+
     def trace(self, module_name, out_bit):
-        """Follows a chain back from an output port bit to an input port bit.
+        """Follows a chain back from an output port bit to an input port bit,
+        through buffers, inverters, the AND with scan_mode and scan flops.
         Returns the flops on it, the input port bit and whether it inverts."""
         key = (module_name, out_bit)
         if key in self.traced:
@@ -113,6 +133,8 @@ class Design:
                 net = self.connection(cell, pins, "SCD")
             elif re.match(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)", cell) and "A" in pins:
                 inverted ^= "inv" in cell
+                net = self.connection(cell, pins, "A")
+            elif re.match(r"sg13g2_and2_", cell) and self.from_port(drivers, self.connection(cell, pins, "B"), "scan_mode"):
                 net = self.connection(cell, pins, "A")
             elif cell.startswith("sg13g2_tie"):
                 level = "high" if "hi" in cell else "low"
