@@ -4,24 +4,27 @@ open_stage route
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
-# Buffers of the worst setup path become delay cells, one a round, until
+# Buffers of the worst setup paths become delay cells, one a round, until
 # setup misses. Only buffers at least as wide as the delay cell are taken,
-# so that nothing needs to move.
+# so that nothing needs to move, from the worst path that has one.
 set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 global_route -start_incremental
 set slowed {}
 while {[worst_slack -max] >= 0} {
     set buffer NULL
-    foreach point [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] points] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-        if {$inst eq "NULL" || $inst in $slowed} continue
-        set master [$inst getMaster]
-        if {[string match sg13g2_buf_* [$master getName]] && [$master getWidth] >= [$delay_cell getWidth]} {
-            set buffer $inst
-            break
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+            if {$inst eq "NULL" || $inst in $slowed} continue
+            set master [$inst getMaster]
+            if {[string match sg13g2_buf_* [$master getName]] && [$master getWidth] >= [$delay_cell getWidth]} {
+                set buffer $inst
+                break
+            }
         }
+        if {$buffer ne "NULL"} break
     }
-    if {$buffer eq "NULL"} { error "eco case: no buffer left to slow on the worst setup path" }
+    if {$buffer eq "NULL"} { error "eco case: no buffer left to slow on the 100 worst setup paths" }
     puts "eco case: [$buffer getName] [[$buffer getMaster] getName] becomes [$delay_cell getName]"
     $buffer swapMaster $delay_cell
     lappend slowed $buffer
