@@ -1,55 +1,28 @@
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 
 proc microns {value} { string trimright [string trimright [format %.3f [expr {double($value) / $::dbu}]] 0] . }
 proc to_dbu {text} { expr {int(round($text * $::dbu))} }
 
-# PIN ACCESS
-# Grown shapes can reach over a pin on the east edge, where the partition's
-# own wire meets it, and the top's router then keeps its wire a spacing from
-# that obstruction and cannot land on the pin. Each edge pin gets an opening
-# on its own layer, one spacing larger than the pin on its inner sides. A
-# clean layout has nothing of another net there.
-set openings {}
-set count 0
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [$box getTechLayer]
-            if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$box xMax] != [$die xMax]} continue
-            set spacing [$layer getSpacing]
-            dict lappend openings [$layer getName] [list [expr {[$box xMin] - $spacing}] \
-                [expr {[$box yMin] - $spacing}] [$box xMax] [expr {[$box yMax] + $spacing}]]
-            incr count
-        }
-    }
-}
+# WIDE LINES
+# The supply straps come out as obstructions of their own width. The top's
+# router keeps the minimum spacing from them, but the kit asks 0.24 um beside
+# a line wider than 0.39 um on Metal2 to Metal5 (Mn.e), so such obstructions
+# grow by the difference.
+set wide_width [to_dbu 0.39]
+set wide_space [to_dbu 0.24]
+set grown_layers {Metal2 Metal3 Metal4 Metal5}
 
-# Pieces of a rectangle outside a hole, none overlapping.
-proc cut {rect hole} {
-    lassign $rect x1 y1 x2 y2
-    lassign $hole hx1 hy1 hx2 hy2
-    if {$x2 <= $hx1 || $x1 >= $hx2 || $y2 <= $hy1 || $y1 >= $hy2} { return [list $rect] }
-    set pieces {}
-    if {$x1 < $hx1} { lappend pieces [list $x1 $y1 $hx1 $y2] }
-    if {$x2 > $hx2} { lappend pieces [list $hx2 $y1 $x2 $y2] }
-    set middle_x1 [expr {max($x1, $hx1)}]
-    set middle_x2 [expr {min($x2, $hx2)}]
-    if {$y1 < $hy1} { lappend pieces [list $middle_x1 $y1 $middle_x2 $hy1] }
-    if {$y2 > $hy2} { lappend pieces [list $middle_x1 $hy2 $middle_x2 $y2] }
-    return $pieces
-}
+set abstract_file [file rootname $file]_plain.lef
+write_abstract_lef $abstract_file
 
-# OBSTRUCTIONS
-set grown_file [file rootname $file]_grown.lef
-write_abstract_lef $grown_file
-
-set input [open $grown_file]
+set input [open $abstract_file]
 set output [open $file w]
 set in_obs 0
-set cut_count 0
-set holes {}
+set grown 0
+set growth 0
 while {[gets $input line] >= 0} {
     if {!$in_obs} {
         puts $output $line
@@ -61,22 +34,25 @@ while {[gets $input line] >= 0} {
         puts $output $line
     } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> layer_name]} {
         puts $output $line
-        set holes [expr {[dict exists $openings $layer_name] ? [dict get $openings $layer_name] : {}}]
+        set growth 0
+        if {$layer_name in $grown_layers} {
+            set growth [expr {$wide_space - [[$tech findLayer $layer_name] getSpacing]}]
+        }
     } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> x1 y1 x2 y2]} {
-        set rect [lmap value [list $x1 $y1 $x2 $y2] { to_dbu $value }]
-        set pieces [list $rect]
-        foreach hole $holes {
-            set pieces [concat {*}[lmap piece $pieces { cut $piece $hole }]]
+        lassign [lmap value [list $x1 $y1 $x2 $y2] { to_dbu $value }] x1 y1 x2 y2
+        if {$growth > 0 && min($x2 - $x1, $y2 - $y1) > $wide_width} {
+            set x1 [expr {max([$die xMin], $x1 - $growth)}]
+            set y1 [expr {max([$die yMin], $y1 - $growth)}]
+            set x2 [expr {min([$die xMax], $x2 + $growth)}]
+            set y2 [expr {min([$die yMax], $y2 + $growth)}]
+            incr grown
         }
-        if {$pieces ne [list $rect]} { incr cut_count }
-        foreach piece $pieces {
-            puts $output "     RECT  [join [lmap value $piece { microns $value }]] ;"
-        }
+        puts $output "     RECT  [join [lmap value [list $x1 $y1 $x2 $y2] { microns $value }]] ;"
     } else {
-        error "abstract: unexpected line in the obstructions of $grown_file: $line"
+        error "abstract: unexpected line in the obstructions of $abstract_file: $line"
     }
 }
 close $input
 close $output
-file delete $grown_file
-puts "abstract: $count edge pin openings, $cut_count obstruction rectangles cut back"
+file delete $abstract_file
+puts "abstract: $grown obstructions wider than [microns $wide_width] um grown to the wide-line spacing"

@@ -104,6 +104,9 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Every port sits on the lower 40% of the east edge, facing the top level's
 # logic. The upper part of the edge is closed to pins.
 set pin_top [expr {0.4 * $die_height}]
+# Pins reach 2 um into the block, so that the partition's own wire meets the
+# inner end and the top's router lands on the outer end a spacing away.
+set_pin_length -hor_length 2.0 -ver_length 2.0
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks \
     -exclude top:* -exclude bottom:* -exclude left:* \
     -exclude right:[format %.2f $pin_top]-[format %.2f $die_height] \
