@@ -253,11 +253,12 @@ signoff:
 	$(MAKE) checks
 
 # RECORD
-# runs/signoff.csv is written from both levels' last whole runs and
-# committed; the record check of every later run compares with it.
+# runs/signoff.csv holds the figures that every later run's record check
+# compares with. Whole runs of both levels with --record write it anew, to
+# be committed after a change that moves them.
 record:
-	python3 -B scripts/record_figures.py --report corr_part=$(BUILD)/signoff/corr_part/report.json \
-	    --report xcor=$(BUILD)/signoff/xcor/report.json --out runs/signoff.csv
+	signoff run signoff/corr_part.toml --record --out $(BUILD)/signoff/corr_part
+	signoff run signoff/xcor.toml --record --out $(BUILD)/signoff/xcor
 
 clean:
 	rm -rf $(BUILD)/corr_part $(BUILD)/xcor $(BUILD)/ci
