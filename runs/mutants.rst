@@ -20,10 +20,11 @@ Checks that answer a survivor
 Partition 3 holds bit 27 of a level-1 sum at 0. A level-1 accumulator reaches
 bit 27 (134,217,728) only after more than four bins of full counts, since one
 bin adds at most 510 x 510 x 128 = 33,292,800 to each lag. No run came near
-it: the workload's 24 frames are mostly random and give 12 bins. R5 in the
-abort run now sends 28 frames of full counts before the sensors stop, so even
-``AB1[9]`` and ``BA1[9]`` collect five bins and every level-1 accumulator
-passes bit 27. The model checks the stream as before::
+it, because the workload's 24 frames are mostly random and give 12 bins. R5 in
+the abort run now sends 28 frames of full counts before the sensors stop, so
+even ``AB1[9]`` and ``BA1[9]`` collect five bins and every level-1 accumulator
+passes bit 27. The model checks the stream as before, and the mutant's run
+ends with::
 
     R5: ABORT after 28 frames of full counts: cause ABORT, 28 frames, first frames A2 B2 of 1 arming points, NO MATCH
 
@@ -40,7 +41,7 @@ the frame end until the cause turns from ABORT to the frame error (7 runs),
 then tries 6 offsets around the turn, because there the phases of the sensor,
 ring and core clocks decide the cycle. Each run reads STATUS once the drain
 starts and is then cut short by a core reset, so it takes about 15 us. The
-mutant fails at the turn::
+mutant's run fails at the turn::
 
     ABORT and CLEAR_FLAGS 17.5 ns after a short frame on B: the run ended with FRAME_B, yet its flag is still set
 
@@ -48,9 +49,9 @@ In scratch builds of the mutated top it failed in the same way with seeds 2
 to 5, at 15.9 to 22.4 ns after the frame end.
 
 We also state the drain's latency in the interface specification (Run
-control) and check it in the workload run: the first result word is launched
-540 or 541 core cycles after the later sensor edge that ends the last frame.
-This does not answer top 31, which moves the clear's wait rather than the
+control), and the workload run now fails if the first result word is not
+launched 540 or 541 core cycles after the later sensor edge that ends the last
+frame. This does not answer top 31, which moves the clear's wait rather than the
 settle before the drain, but no run checked that settle before, and a shorter
 one still gives a correct stream.
 
@@ -191,7 +192,7 @@ and 14 of 20.
 The bench's runs together took 9.25 s in the top's rerun (8.97 s before) and
 8.09 s in the partition's (8.70 s before, on a busier machine). The errors run
 gains 26 short runs and R5 25 frames. Every run still passes on both levels'
-netlists: gatesim gave 16 of 16 items at each level
+netlists, where gatesim gave 16 of 16 items at each level
 (``/var/cache/xcor/h1/gatesim_xcor``, ``/var/cache/xcor/h1/gatesim_corr_part``).
 
 Open
