@@ -5,14 +5,14 @@ read_modes
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
-# On the worst hold path that holds a delay cell, that cell becomes a
-# plain buffer, one a round, until hold misses.
+# On the worst hold path that holds a delay cell, one path an endpoint, that
+# cell becomes a plain buffer, one a round, until hold misses.
 set buffer_cell [[ord::get_db] findMaster sg13g2_buf_1]
 global_route -start_incremental
 set shortened {}
 while {[worst_slack -min] >= 0} {
     set delay NULL
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
         foreach point [get_property $path points] {
             set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
             if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
