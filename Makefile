@@ -95,7 +95,7 @@ corr_part-place: $(BUILD)/corr_part/place.png
 # The README's picture of the partition, generated from its final layout and
 # committed, so that it shows without a build.
 doc/corr_part_layout.png: $(BUILD)/corr_part/final.odb flow/lib/picture.tcl
-	$(call logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/corr_part/final.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 \
+	$(call logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/corr_part/final.def PICTURE_FILE=$@ PICTURE_WIDTH=800 \
 	    PICTURE_LEFS="$(CELL_LEFS) $(call SRAM_LEF,1P_256x64_c2_bm_bist)" \
 	    timeout 600 $(PICTURE) $(PICTURE_FLAGS) flow/lib/picture.tcl,$(BUILD)/corr_part/readme-picture.log)
 
