@@ -129,3 +129,13 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 112,585 um2
      - signoff-1
+   * - closure-2
+     - corr_part, xcor
+     - whole sign-off, SIGNOFF PASS after the record; power over the streaming interval
+     - +0.897 / +1.703
+     - 0
+     - +0.135 / +0.104 fast
+     - 0
+     - 0 / 0
+     - 321,274 um2, 55.7% / 110,330 um2
+     - power
