@@ -179,8 +179,13 @@ proc drive_scan_out {port_name source gate_name} {
     [$gate findITerm A] connect $source
     [$gate findITerm B] connect [port_net scan_mode]
     [$gate findITerm X] connect $net
+    foreach iterm [$gate getITerms] {
+        switch [[$iterm getMTerm] getSigType] {
+            POWER { $iterm connect [$block findNet VDD] }
+            GROUND { $iterm connect [$block findNet VSS] }
+        }
+    }
     drop_idle_driver $tied
-    global_connect
 }
 
 # Stitch the chains in placement order, scan_in[n] to scan_out[n], and list
