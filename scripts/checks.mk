@@ -150,7 +150,7 @@ CHECK_VIEWS     = python3 -B scripts/check_views.py --def $(BUILD)/xcor/final.de
 
 .PHONY: check-views check-views-selftest
 
-check-views:
+check-views: $(XCOR_VIEWS)
 	$(CHECK_VIEWS) --views $(XCOR_VIEW_DIR) --work $(CHECK_DIR)/views
 
 # SELFTESTS
