@@ -14,9 +14,9 @@ registers is in Cuttack-XCOR interface. This note covers how we build it.
 A measured figure below names the run, record or report that it comes from.
 Every other size, budget and count that the requirements do not fix is an
 estimate and is marked as one. Figures read from the kit's Liberty say so.
-Run closure-1 is the build of both levels on the top outline of commit
-``27c35cf`` and later, with margins of 10.08 and 11.34 um and quiet channels
-of 4.2 um.
+Run closure-2 is the build of both levels from commit ``255d890`` and later,
+on the top outline of commit ``27c35cf`` with margins of 10.08 and 11.34 um and
+quiet channels of 4.2 um.
 
 Levels
 ------
@@ -42,7 +42,7 @@ alone can move a count by half.
      - 1
      - 10,000
      - 3,592 (970 flops)
-     - 6,604
+     - 6,329
      - ``u_buf_a``, ``u_buf_b`` (RM_IHPSG13_2P_512x32_c2_bm_bist),
        ``u_map`` (RM_IHPSG13_1P_256x32_c2_bm_bist)
    * - partition
@@ -50,32 +50,50 @@ alone can move a count by half.
      - 4 (``u_part0`` to ``u_part3``)
      - 18,000
      - 18,367 (2,243 flops)
-     - 21,165
+     - 21,161
      - ``u_mem0`` to ``u_mem3`` (RM_IHPSG13_1P_256x64_c2_bm_bist)
    * - flat, 4 x partition + top
      -
      -
      - 82,000
      - 77,060
-     - 91,264
+     - 90,973
      - 19
 
 Counts are standard cells without fill, from the synthesis and final stage
-summaries of run closure-1. The requirements ask for about 82,000 placed cells
-in all. Synthesis comes to 6% under that, placement to 87,700 (7% over) and
+summaries of run closure-2. The requirements ask for about 82,000 placed cells
+in all. Synthesis comes to 6% under that, placement to 87,485 (7% over) and
 the routed layouts to 11% over it. The difference is added in the layout. From
-synthesis to routing the partition gains 2,798 cells: 851 tie cells (synthesis
-leaves one of each, and the layout splits them over the tied pins), 1,902
-buffers and inverters of the clock tree and timing repair, 36 antenna diodes
-and 9 others. The top gains 3,012: 557 tie cells, 1,887 buffers and inverters,
-226 delay cells, 338 antenna diodes and 4 others.
+synthesis to routing the partition gains 2,794 cells: 851 tie cells (synthesis
+leaves one of each, and the layout splits them over the tied pins), 1,876
+buffers and inverters of the clock tree and timing repair, 27 delay cells, 36
+antenna diodes and 4 others. The top gains 2,737: 557 tie cells, 1,687 buffers
+and inverters, 223 delay cells, 266 antenna diodes and 4 others.
+
+The diodes are placed before global routing. The partition has one beside
+each of its 36 input ports. The top has 200 at the partitions' pins and one
+beside each of its own 66 input ports. The port diodes are needed because
+sign-off's antenna check counts no diffusion at a port. Without them, sign-off
+found ``sa_data[1]`` over the antenna limit in run closure-1. In run closure-2
+the router's antenna repair used jumpers and added no diode at either level.
+
+An ECO stage runs between routing and the final layout at both levels. It
+extracts the routed layout, times both modes at every corner as sign-off does,
+and repairs only what fails, so a clean layout passes through unchanged. A pin
+within 11% of its slew or capacitance limit counts as a violation, because
+sign-off takes the slow corner's wires at 1.12 times the nominal extraction
+that the flow uses. The repaired cells are legalized with every other cell
+locked, and only the nets they touch are routed again. In run closure-2 the
+stage left the partition as routed and added one buffer at the top
+(``max_cap3428``, sg13g2_buf_1) on the net of ``u_map``'s ``A_DOUT[15]``, the
+pin that sign-off found over its 64 fF limit in run closure-1.
 
 The size parameter is ``LAGS``, the lags per level, and 6 to 10 are accepted.
 We set it to 10 from the first synthesis of the partition, which gave 14,634,
 16,732 and 18,294 cells at ``LAGS`` = 8, 9 and 10 (record Partition sizing by
 LAGS). At 10 the partition is closest to 18,000 cells. It has 2 x ``LAGS`` - 1
 = 19 multipliers and two banks of 19 40-bit accumulators, one bank per level.
-The RTL of run closure-1 synthesizes to 18,367.
+The RTL of run closure-2 synthesizes to 18,367.
 
 The top's own logic came to 3,592 cells (70,603 um2) at synthesis, about a
 third of the estimate, which overstated the capture, issue and ring logic.
@@ -84,7 +102,7 @@ Nothing was added to make up the difference.
 Cells by unit
 ~~~~~~~~~~~~~
 
-The tables below count the synthesized netlists of run closure-1 by unit. A
+The tables below count the synthesized netlists of run closure-2 by unit. A
 named cell counts by its instance name. Synthesis leaves the combinational
 cells unnamed, so each of them counts with the unit whose registers or ports
 it feeds. Where it feeds two units, it counts with the one of them that also
@@ -314,7 +332,7 @@ Counted from the edge m at which the map is read:
 After the last pair the core releases the slot on both sides. ``pair_bin`` is
 1 on odd frames of the run. We expected ``frame_cycles`` of about 516
 (estimate) against the limit of 600. The workload run of the testbench measures
-540 in run closure-1.
+540 in run closure-2.
 
 Partition schedule
 ~~~~~~~~~~~~~~~~~~
@@ -460,7 +478,7 @@ No supply ring lies outside the core, so the margins hold only the pins. Only
 the channel between ``u_part0`` and ``u_part1`` carries nets (sensor A). The
 two channels above it carry none and are just wide enough for the partitions'
 halos. The figures below are from the partition and top floorplan logs of run
-closure-1.
+closure-2.
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +543,17 @@ multipliers of each lag in the column of its history bits. The control and
 drain logic sit at the east end beside the ports. Every partition pin is on
 the lower 40% of the east edge.
 
+Each pin is a Metal3 shape 0.2 um wide that reaches 2 um into the block. The
+partition's own wire meets its inner end, and the top's router lands on its
+outer end a spacing away from that wire. With the earlier 0.72 um pins, the
+partition's wire met the pin in a stub that the abstract showed as an
+obstruction, and the top's router could not land a spacing away from it.
+The abstract also grows every obstruction wider than 0.39 um on Metal2 to
+Metal5 by the difference to the kit's wide-line spacing (Mn.e, 0.24 um),
+because the top's router keeps only the minimum spacing from an obstruction.
+This matters beside the supply straps, which come out as obstructions of
+their own width. Run closure-2 grew 3,470 of them.
+
 Top region
 ~~~~~~~~~~
 
@@ -537,8 +566,11 @@ pipeline. Between the partitions' east edges and the column's halo a gap of
 41 um, the lane beside the notch included, takes ``u_part0``'s nets and the
 sensor B bus. The region above ``u_buf_a``, from y = 904 um to the notch,
 holds no macro and takes the rest of the top's logic. The rows beside the
-notch end two sites short of it, since the cells' NWell reaches 0.24 um past
-their outline and the serializer abuts the notch.
+notch end two sites (0.96 um) short of it, since the cells' NWell reaches
+0.24 um past their outline and the serializer abuts the notch. The row under
+the notch's south edge still runs up to the notch's west edge, so in run
+closure-2 the NWell of its last cell (``u_issue.pair_count_a[27]``) reaches
+0.24 x 0.39 um into the notch at its southwest corner.
 
 Pins
 ~~~~
@@ -558,7 +590,7 @@ Pins
    * - north, over the partitions' east ends
      - ``core_*``, ``ring_*``, ``scan_*`` (TopMetal1 at 3.28 um pitch)
    * - partition, lower east edge
-     - all 51 partition ports
+     - all 51 partition ports (Metal3, 2 um long)
 
 Sensor A's bus and clock run east in the channel between ``u_part0`` and
 ``u_part1`` (about 1,714 um) to the top region. ``u_part0`` to ``u_part2`` face
@@ -571,7 +603,7 @@ Channels and the TopMetal1 corridor
 The north-edge nets run over ``u_part3`` and ``u_part2`` on TopMetal1 in a
 corridor above the partitions' macro-free east ends, and on TopMetal2. The
 partition keeps that end free of TopMetal1, which leaves a corridor from
-x = 1,564.48 to 1,724.16 um (159.68 um, top floorplan log of run closure-1).
+x = 1,564.48 to 1,724.16 um (159.68 um, top floorplan log of run closure-2).
 The platform's own TopMetal1 pitch of 2.28 um is below the layer's width plus
 spacing, so the top floorplan lays the TopMetal1 tracks at the kit's 3.28 um
 pitch. We count tracks against nets at each cut (Metal2 and Metal4 at 0.48 um
@@ -606,9 +638,9 @@ The floorplan check counts nets against free tracks on the placed top, every
 100 um up the lane and halfway along the channels, and takes 70% of the free
 tracks as usable. It counts the Metal2 and Metal4 tracks over the partitions'
 east ends that their abstract leaves free all the way up, which the routed top
-uses. At placement in run closure-1 the worst lane cut, at y = 1,809.3 um,
-has 148 nets on 274 usable tracks (169 Metal2, 169 Metal4 and 54 TopMetal1
-free). The sensor A channel has 30 nets on 66 usable tracks, and the quiet
+uses. At placement in run closure-2 the worst lane cut, at y = 1,809.3 um,
+has 144 nets on 277 usable tracks (159 Metal2, 184 Metal4 and 54 TopMetal1
+free). The sensor A channel has 24 nets on 66 usable tracks, and the quiet
 channels carry no nets.
 
 Clocking
@@ -643,18 +675,18 @@ Budgets
      - shift only
 
 The flat figures are the limits. The partition's share is taken from its built
-tree. Its flops sit about 1.2 ns behind its early SRAM clocks by design (see
-SRAM clock offsets), which sets a floor under its latency, so its share is
-2.5 ns of insertion and 0.25 ns of skew rather than the 2.0 ns first
-estimated. The top's share, up to the partition pins, is the rest of the
-5.1 ns. Once a partition is hardened its internal latency is fixed, and the
-top balances its own flops to it. Skew figures count flops only, and the SRAM
-offsets are reported beside them.
+tree. Its flops sit about 1.3 ns behind its early SRAM clocks by design (1.26
+to 1.34 ns at slow in run closure-2, see SRAM clock offsets), which sets a
+floor under its latency, so its share is 2.5 ns of insertion and 0.25 ns of
+skew rather than the 2.0 ns first estimated. The top's share, up to the
+partition pins, is the rest of the 5.1 ns. Once a partition is hardened its
+internal latency is fixed, and the top balances its own flops to it. Skew
+figures count flops only, and the SRAM offsets are reported beside them.
 
 Built trees
 ~~~~~~~~~~~
 
-The arrivals below are from the final layouts of run closure-1 in func mode.
+The arrivals below are from the final layouts of run closure-2 in func mode.
 They are late arrivals with the 5% derate, on wires extracted with the flow
 platform's rules, as the clock tree check takes them. A partition's flops
 count from its clock pin, so the flat figure adds the top's arrival at each
@@ -671,36 +703,36 @@ counts that cell's few tens of ps twice.
      - typical
      - fast
    * - partition flops, from its pin
-     - 1.97 to 2.04, mean 2.01
-     - 1.27 to 1.33, mean 1.31
-     - 0.87 to 0.93, mean 0.91
+     - 2.04 to 2.09, mean 2.06
+     - 1.31 to 1.33, mean 1.32
+     - 0.89 to 0.91, mean 0.90
    * - partition SRAM clock pins, before that mean
-     - 1.20 to 1.26
-     - 0.78 to 0.81
-     - 0.54 to 0.55 (estimate)
+     - 1.26 to 1.34
+     - 0.81 to 0.85
+     - 0.55 to 0.58 (estimate)
    * - top, at the partition pins
-     - 1.08 to 1.23
-     - 0.73 to 0.83
-     - 0.52 to 0.60
+     - 1.00 to 1.05
+     - 0.64 to 0.68
+     - 0.44 to 0.47
    * - top, its own flops
-     - 3.29 to 3.37
-     - 2.13 to 2.20
-     - 1.46 to 1.51
+     - 3.35 to 3.47
+     - 2.12 to 2.20
+     - 1.42 to 1.47
    * - flat insertion (limit 5.1)
-     - 3.05 to 3.37
-     - 1.99 to 2.20
-     - 1.39 to 1.53
+     - 3.04 to 3.47
+     - 1.95 to 2.20
+     - 1.34 to 1.47
    * - flat skew (limit 0.7)
-     - 0.32
-     - 0.21
-     - 0.14
+     - 0.43
+     - 0.25
+     - 0.13
 
-The partition meets its share with 0.46 ns of insertion and 0.19 ns of skew to
-spare at slow. At slow the flat skew is 0.32 ns against 0.7 ns, a margin of
-0.38 ns. Its early end is ``u_part1/in_count_b_q[1]`` (3.05 ns), an input
-register of the partition whose clock pin the top reaches first, and its late
-end is ``u_issue.map_data[9]`` (3.37 ns), a register at the map's read port.
-The flat insertion stays 1.73 ns under its limit.
+The partition meets its share with 0.41 ns of insertion and 0.20 ns of skew to
+spare at slow. At slow the flat skew is 0.43 ns against 0.7 ns, a margin of
+0.27 ns. Its early end is ``u_part1/u_acc1.acc_q[617]`` (3.04 ns), an
+accumulator register of the partition whose clock pin the top reaches first,
+and its late end is ``u_issue.buffer_a_q[2]`` (3.47 ns), a register at the A
+buffer's read port. The flat insertion stays 1.63 ns under its limit.
 
 .. list-table::
    :header-rows: 1
@@ -712,18 +744,18 @@ The flat insertion stays 1.73 ns under its limit.
      - SRAM write port, before the flops' mean (ns)
    * - ``sa_clk``
      - 128
-     - 1.78 to 1.82
-     - 0.04
-     - 0.68 (``u_buf_a``)
+     - 1.94 to 1.99
+     - 0.05
+     - 0.96 (``u_buf_a``)
    * - ``sb_clk``
      - 128
-     - 1.68 to 1.69
+     - 1.75 to 1.76
      - 0.02
-     - 0.85 (``u_buf_b``)
+     - 0.93 (``u_buf_b``)
    * - ``ring_clk``
      - 149
-     - 1.54 to 1.60
-     - 0.05
+     - 1.22 to 1.24
+     - 0.02
      -
 
 SRAM clock offsets
@@ -802,8 +834,13 @@ buys differs:
   which still leaves about 6.3 ns for logic.
 - On the buffers' write ports the same offset was planned on ``sa_clk`` and
   ``sb_clk``. As built, the sensor muxes sit too close to those pins for it,
-  and the write ports are 0.68 and 0.85 ns early at slow (run closure-1, Built
+  and the write ports are 0.96 and 0.93 ns early at slow (run closure-2, Built
   trees), with hold repair covering the rest.
+- On ``core_clk`` the top's tree puts ``u_map`` and the A buffer's read port
+  0.90 ns and the B buffer's read port 1.59 ns ahead of the top's flops at
+  slow (run closure-2, clock tree check), against the 1.1 ns planned. The
+  0.90 ns falls short of the 1.01 ns sized above, and sign-off's hold check
+  still passes at every corner (worst hold slack 0.104 ns, at fast).
 
 Hold at the output registers is not at risk, since the fastest read access is
 1.85 ns at fast.
@@ -833,7 +870,9 @@ sees ``scan_clk`` reach the four clock muxes and delays the legs into
 ``u_sa_clk_mux``, ``u_sb_clk_mux`` and ``u_ring_clk_mux`` itself, which brings
 those trees level with the core tree without a delay chain of our own. Hold
 repair takes the rest. Hold cells must stay under 10% of the standard-cell
-area in each partition and in the top.
+area in each partition and in the top. In run closure-2 hold repair left 13
+cells in the partition (0.03% of its standard-cell area) and 205 at the top
+(2.5%), as the clock tree check counts them.
 
 Scan
 ----
@@ -851,7 +890,7 @@ floorplan.
   enable from it.
 
 A partition has 2,243 flops at synthesis, stitched into chains of 560, 561,
-561 and 561 flops (run closure-1). Chains 0 to 3 of the top are therefore
+561 and 561 flops (run closure-2). Chains 0 to 3 of the top are therefore
 2,240 and 2,244 flops long, 112 us a load at 20 MHz. The top's own 970 flops
 make chains 4 to 7 of 565, 128, 128 and 149 flops.
 
@@ -914,18 +953,18 @@ is lower and is not used.
    * - partition
      - 1.247 mm2
      - 54%, within 1.5 points
-     - 53.8% at floorplan, 55.0% after placement, 55.6% after routing
-     - run closure-1, floorplan log, floorplan check, final summary
+     - 53.8% at floorplan, 55.0% after placement, 55.7% after routing
+     - run closure-2, floorplan log, floorplan check, final summary
    * - top, flat over the L's core area
      - 6.482 mm2
      - 50%, within 1.0 point
      - 49.3% after placement, 49.9% after routing
-     - run closure-1, floorplan check
+     - run closure-2, floorplan check
    * - top region alone
      - 1.353 mm2
      - 36% (estimate)
-     - 33.3% after placement, 34.2% after routing
-     - run closure-1, floorplan check
+     - 33.3% after placement, 34.1% after routing
+     - run closure-2, floorplan check
 
 The flat figure is a mean over two parts of the L whose sizes are fixed. The
 partitions' column, 1,733.76 um wide over the core's height (5.164 mm2), is
@@ -952,37 +991,37 @@ Sizes and margins
      - limit
      - source
    * - partition cells
-     - 18,367 (2,243 flops) at ``LAGS`` = 10, 21,165 after routing
+     - 18,367 (2,243 flops) at ``LAGS`` = 10, 21,161 after routing
      - 18,000 (estimate)
-     - run closure-1, synthesis and final summaries
+     - run closure-2, synthesis and final summaries
    * - top cells
-     - 3,592 (970 flops), 6,604 after routing
+     - 3,592 (970 flops), 6,329 after routing
      - 10,000 (estimate)
-     - run closure-1, synthesis and final summaries
+     - run closure-2, synthesis and final summaries
    * - placed cells, flat
-     - 91,264
+     - 90,973
      - about 82,000
-     - run closure-1, final summaries
+     - run closure-2, final summaries
    * - partition outline
      - 1,714.08 x 737.10 um
      - 54% utilization
-     - run closure-1
+     - run closure-2
    * - outline
      - 2,491.20 x 3,001.32 um (7,476,888 um2), notch 747.36 x 1,202.04 um
      - 7,590,000 um2, partitions' column at 70%
-     - run closure-1
+     - run closure-2
    * - channels
      - 19.74 um (sensor A), 4.20 um (quiet), 19.68 um beside the notch
      - 20 um
-     - run closure-1
+     - run closure-2
    * - ``core_clk`` flat insertion and skew, slow
-     - 3.05 to 3.37 ns, 0.32 ns
+     - 3.04 to 3.47 ns, 0.43 ns
      - 5.1 ns, 0.7 ns
-     - run closure-1, Built trees
+     - run closure-2, Built trees
    * - ``frame_cycles``
      - 540
      - 600
-     - run closure-1, workload run
+     - run closure-2, workload run
    * - level-1 region sum
      - 99.2% of 40 bits
      - no wrap at 65,536 frames
@@ -992,9 +1031,9 @@ Sizes and margins
      - no wrap
      - exact
    * - lane tracks
-     - 148 nets on 274 usable tracks at the worst cut
+     - 144 nets on 277 usable tracks at the worst cut
      - no overflow
-     - run closure-1, floorplan check
+     - run closure-2, floorplan check
    * - corridor tracks
      - 39 of 48
      - no overflow
@@ -1008,6 +1047,6 @@ Sizes and margins
      - 0.35 ns hold margin
      - estimate
    * - IR drop per level, worst rail
-     - 0.06% partition, 0.09% top
+     - 0.06% partition, 0.08% top
      - 1.5% a level, 3% in all
-     - run closure-1, sign-off
+     - run closure-2, sign-off
