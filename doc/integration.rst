@@ -8,11 +8,12 @@ one hard block in IHP SG13G2, routed up to TopMetal2. Its outline is an L
 whose northeast notch (30% of the width by 40% of the height) holds the
 serializer. The bounding box is 2,491.20 x 3,001.32 um and the notch
 747.36 x 1,202.04 um, with its west edge at x = 1,743.84 um and its south edge
-at y = 1,799.28 um (top floorplan, run closure-1). The L covers
+at y = 1,799.28 um (top floorplan, run closure-2). The L covers
 6,578,532 um2 of the 7,476,888 um2 box.
 
 The behaviour at the ports is specified in Cuttack-XCOR interface. Figures
-below are from run closure-1, the build of both levels on the outline above.
+below are from run closure-2, the build of both levels from commit ``255d890``
+and later on the outline above.
 Figures that the layout has not measured are marked as estimates.
 
 Hand-off views
@@ -33,12 +34,12 @@ netlist's ports.
    * - view
      - content
      - built by
-     - status in run closure-1
+     - status in run closure-2
    * - GDS
      - the merged layout, the kit's cells, the SRAMs and the partition's GDS
        included, with the L drawn as the cell boundary and the notch open
      - ``make build/xcor/final.gds``, copied by ``make xcor-views``
-     - Built. DRC and LVS did not report in run closure-1 (see Sign-off).
+     - Built. DRC and LVS pass in run closure-2 (see Sign-off).
    * - LEF
      - the abstract, described below
      - ``make xcor-views``, into ``build/xcor/views/``
@@ -58,7 +59,7 @@ netlist's ports.
    * - SPEF
      - extracted parasitics of the top, one extraction
      - ``make xcor-views``
-     - Built. The views check finds a D_NET for each of the 6,488 routed
+     - Built. The views check finds a D_NET for each of the 6,285 routed
        nets.
    * - SDC
      - the ``func`` and ``shift`` modes, with the port budgets below
@@ -73,19 +74,28 @@ netlist's ports.
 Sign-off
 ~~~~~~~~
 
-The whole sign-off of the partition in run closure-1 passed every check but
-``record``, which failed on the count of endpoints under exceptions (154
-against the 42 recorded). The whole sign-off of the top ended with exit
-status 143 before DRC and LVS reported. Of its checks that finished, 24
-passed and two failed:
+The whole sign-off of the partition in run closure-2 passed every check but
+``record``, which failed on two figures that had moved since they were
+recorded: the endpoints under exceptions (154 against 42) and the power
+(19.0 mW against 6.24 mW). The recording runs write the figures to the record
+instead of comparing them. In them the partition passed all 29 checks that
+apply to it, and the top all 30, DRC, LVS, timing and IR drop included. The
+top's ``levels`` check read the partition's recording run as passed. A whole
+run of the top before them failed only on ``levels``, since the partition's
+report that it read then said FAIL, and on ``record``, whose figures dated
+from an earlier outline.
 
-- The antenna check failed on one net, ``sa_data[1]``, on Metal3 at
-  ``hold3456/A`` with a ratio of 219 against 200.
-- The electrical check failed on one pin, ``u_map.u_macro/A_DOUT[15]``, with
-  64.8 fF against its 64 fF limit at slow in both modes.
+The top's DRC and LVS treat ``corr_part`` and the kit's SRAMs as black boxes,
+and the partition's own runs check inside it. Density was not checked at
+either level, and the kit's extra DRC rules were not run on the partition.
 
-Timing, clocks, IR drop and routing passed. The GDS of run closure-1 has
-therefore not been through DRC and LVS.
+Both faults of run closure-1 are gone. ``sa_data[1]`` broke the antenna rule
+on Metal3 there (ratio 219 against 200). Every input port now has a diode
+beside its pin, and the antenna check finds no net over the limit.
+``u_map.u_macro/A_DOUT[15]`` carried 64.8 fF against its 64 fF limit at slow.
+The layout's ECO stage (Cuttack-XCOR plan, section Levels) now buffers that
+net, and the electrical check finds no pin over its limit. The worst load at
+slow is 56.5 fF, at ``A_DOUT[14]``.
 
 Corners and extraction
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -134,8 +144,13 @@ draws the same L on the kit's cell boundary layer.
 
 The notch's keep-out is the box from (1,743.84, 1,799.28) to
 (2,491.20, 3,001.32) um. Inside the block it holds no rows, no cells and no
-wires on any layer. The rows beside the notch end two sites short of its west
-edge, since the cells' NWell reaches 0.24 um past their outline.
+wires on any layer. The rows beside the notch end two sites (0.96 um) short of
+its west edge, since the cells' NWell reaches 0.24 um past their outline, so
+the block's NWell stays 0.72 um inside that edge. Under the south edge the
+nearest NWell lies 5.52 um below it. One exception remains at the southwest
+corner, where the row under the south edge runs up to the west edge. The NWell
+of its last cell covers 0.24 x 0.39 um of the keep-out, from
+(1,743.84, 1,799.28) to (1,744.08, 1,799.67) um (final GDS of run closure-2).
 
 Pins
 ----
@@ -214,11 +229,12 @@ Clocks
      -
 
 The four functional clocks are asynchronous to each other, and the block
-synchronizes every crossing itself. In run closure-1 the flat ``core_clk``
-tree, the partitions' flops included, reaches its flops at 3.05 to 3.37 ns at
-slow with 0.32 ns of skew (Cuttack-XCOR plan, section Built trees). The SRAM
-clock pins are clocked about 1.2 ns early at slow by design. This offset is
-reported beside the skew and is not part of it.
+synchronizes every crossing itself. In run closure-2 the flat ``core_clk``
+tree, the partitions' flops included, reaches its flops at 3.04 to 3.47 ns at
+slow with 0.43 ns of skew (Cuttack-XCOR plan, section Built trees). The SRAM
+clock pins are clocked early by design, at slow 1.26 to 1.34 ns in the
+partitions and 0.90 to 1.59 ns at the top. This offset is reported beside the
+skew and is not part of it.
 
 Result port clock
 ~~~~~~~~~~~~~~~~~
@@ -237,23 +253,23 @@ and ``res_data``, and the 74 flops whose inputs ``res_ready`` reaches (those
      - flops driving the outputs
      - flops taking ``res_ready``
    * - slow
-     - 3.25 ns
-     - 3.21 to 3.23 ns
-     - 3.21 to 3.23 ns
+     - 3.34 ns
+     - 3.30 to 3.31 ns
+     - 3.30 to 3.32 ns
    * - typical
-     - 2.03 ns
-     - 2.01 to 2.02 ns
-     - 2.01 to 2.02 ns
+     - 2.07 ns
+     - 2.04 to 2.05 ns
+     - 2.04 to 2.06 ns
    * - fast
-     - 1.34 ns
-     - 1.33 ns
-     - 1.33 ns
+     - 1.35 ns
+     - 1.33 to 1.34 ns
+     - 1.33 to 1.34 ns
 
 Arrivals count from the block's ``core_clk`` pin, midway between early and
-late, as the timing run of the closure-1 sign-off gives them (slow with max
-RC, fast with min RC, 5% derates). The port's registers lie within 0.04 ns of
+late, as the timing run of the closure-2 sign-off gives them (slow with max
+RC, fast with min RC, 5% derates). The port's registers lie within 0.05 ns of
 the mean at every corner. The constraints take the register nearest the mean
-as the budgets' reference pin (``u_issue.pair_count_b[6]`` at slow). A
+as the budgets' reference pin (``u_issue.pair_pixel[10]`` at slow). A
 serializer whose registers are clocked later or earlier than the mean moves
 the port budgets below by the difference.
 
@@ -395,11 +411,11 @@ domain a chain.
      - 149
      - the ``ring_clk`` flops
 
-Lengths are from the chain files of both levels' layouts in run closure-1,
-and the floorplan check's walk of the placed top finds the same. A load of
-the longest chain takes 112 us at 20 MHz. Shifting a pattern through every
-chain was last checked on the layouts of the first whole sign-off (record
-First whole sign-off of both levels).
+Lengths are from the chain files of both levels' layouts in run closure-2,
+and the floorplan check's walk of the placed top finds the same for chains 4
+to 7. A load of the longest chain takes 112 us at 20 MHz. The scan shift check
+shifted a pattern through every chain of both levels' layout netlists in run
+closure-2, each coming out after its chain's length of cycles.
 
 Power
 -----
