@@ -107,9 +107,10 @@ proc clear_rows {x1 y1 x2 y2} {
 }
 clear_rows $notch_x $notch_y $die_width $die_height
 
-# Rows beside the notch end two sites short of it, since the cells' NWell
-# reaches 0.24 um past their outline and the serializer abuts the notch.
-clear_rows [expr {$notch_x - 2 * $site_width}] $notch_y $notch_x $die_height
+# Rows beside the notch end two sites short of it, the row under its south
+# edge too, since the cells' NWell reaches 0.24 um past their outline and the
+# serializer abuts the notch.
+clear_rows [expr {$notch_x - 2 * $site_width}] [expr {$notch_y - $row_height}] $notch_x $die_height
 
 # The row under the notch's south edge goes too: its upper rail would lie half
 # inside the notch's Metal1 blockage, and the grid leaves it out.
