@@ -145,12 +145,10 @@ draws the same L on the kit's cell boundary layer.
 The notch's keep-out is the box from (1,743.84, 1,799.28) to
 (2,491.20, 3,001.32) um. Inside the block it holds no rows, no cells and no
 wires on any layer. The rows beside the notch end two sites (0.96 um) short of
-its west edge, since the cells' NWell reaches 0.24 um past their outline, so
-the block's NWell stays 0.72 um inside that edge. Under the south edge the
-nearest NWell lies 5.52 um below it. One exception remains at the southwest
-corner, where the row under the south edge runs up to the west edge. The NWell
-of its last cell covers 0.24 x 0.39 um of the keep-out, from
-(1,743.84, 1,799.28) to (1,744.08, 1,799.67) um (final GDS of run closure-2).
+its west edge, the row under its south edge included, since the cells' NWell
+reaches 0.24 um past their outline. In the final GDS of the release run the
+block's NWell stays 0.72 um inside the west edge and 5.52 um under the south
+edge, and none lies in the keep-out.
 
 Pins
 ----

@@ -566,11 +566,9 @@ pipeline. Between the partitions' east edges and the column's halo a gap of
 41 um, the lane beside the notch included, takes ``u_part0``'s nets and the
 sensor B bus. The region above ``u_buf_a``, from y = 904 um to the notch,
 holds no macro and takes the rest of the top's logic. The rows beside the
-notch end two sites (0.96 um) short of it, since the cells' NWell reaches
-0.24 um past their outline and the serializer abuts the notch. The row under
-the notch's south edge still runs up to the notch's west edge, so in run
-closure-2 the NWell of its last cell (``u_issue.pair_count_a[27]``) reaches
-0.24 x 0.39 um into the notch at its southwest corner.
+notch end two sites (0.96 um) short of it, the row under its south edge
+included, since the cells' NWell reaches 0.24 um past their outline and the
+serializer abuts the notch.
 
 Pins
 ~~~~
