@@ -18,16 +18,16 @@ corr_part,wire_length_um,884579
 xcor,bench_frame_cycles,540
 xcor,bench_stream_end_ns,219183
 xcor,bench_stream_start_ns,97199
-xcor,cell_area_um2,110330
+xcor,cell_area_um2,113240
 xcor,core_area_um2,7.36034e+06
 xcor,die_area_um2,7.47689e+06
 xcor,excepted_endpoints,1092
 xcor,exceptions,24
-xcor,hold_slack_ns,0.104452
+xcor,hold_slack_ns,0.069655
 xcor,max_delays_ns,58.333
 xcor,period_ns,8.333
-xcor,power_mw,95.4239
-xcor,setup_slack_ns,1.70298
+xcor,power_mw,95.1148
+xcor,setup_slack_ns,1.7051
 xcor,synth_cells,3592
 xcor,timed_endpoints,5296
-xcor,wire_length_um,677669
+xcor,wire_length_um,700849
