@@ -129,6 +129,17 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 112,585 um2
      - signoff-1
+   * - closure-1
+     - corr_part, xcor
+     - whole sign-off of the new outline; top FAIL on antenna and load, then
+       router and kit DRC faults at the partitions' pins
+     - +0.875 / stopped before its report
+     - 0
+     - +0.095 / stopped before its report
+     - 0
+     - 3 router faults at the top
+     - 320,071 um2 / 110,535 um2
+     - closure
    * - closure-2
      - corr_part, xcor
      - whole sign-off, SIGNOFF PASS after the record; power over the streaming interval
@@ -138,4 +149,15 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 0 / 0
      - 321,274 um2, 55.7% / 110,330 um2
-     - power
+     - closure, power
+   * - release-1.0
+     - corr_part, xcor
+     - make signoff from a clean checkout of dbcdf46, then signoff run
+       --release: SIGNOFF PASS at both levels, every own check passing
+     - +0.897 / +1.705 (flat +0.595)
+     - 0
+     - +0.135 / +0.070 fast (flat +0.058)
+     - 0
+     - 0 / 0
+     - 321,274 um2, 55.7% / 113,240 um2, 49.3% flat
+     - closure
