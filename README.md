@@ -139,6 +139,11 @@ that nothing needed a change.
 | SPEF | `xcor.spef` | one extraction with the platform's nominal rules |
 | SDC | `xcor_func.sdc`, `xcor_shift.sdc` | the two modes |
 
+The partition's views, which the top's layout and sign-off read, are its
+abstract LEF (pins 2 um long, wide obstructions grown by the kit's wide-line
+spacing), its GDS and one Liberty view a corner (slow, typical, fast), each
+written in a session of its own on the platform's nominal extraction.
+
 `make check-views` reads the views back and compares ports, pins, arcs and
 nets with the routed layout; `make check-abstract` reads the LEF into an empty
 database and confirms the L and the free notch. The kit's SRAM fast views are
