@@ -8,13 +8,16 @@ one hard block in IHP SG13G2, routed up to TopMetal2. Its outline is an L
 whose northeast notch (30% of the width by 40% of the height) holds the
 serializer. The bounding box is 2,491.20 x 3,001.32 um and the notch
 747.36 x 1,202.04 um, with its west edge at x = 1,743.84 um and its south edge
-at y = 1,799.28 um (top floorplan, run closure-2). The L covers
+at y = 1,799.28 um (top floorplan, run release-1.0). The L covers
 6,578,532 um2 of the 7,476,888 um2 box.
 
 The behaviour at the ports is specified in Cuttack-XCOR interface. Figures
-below are from run closure-2, the build of both levels from commit ``255d890``
-and later on the outline above.
-Figures that the layout has not measured are marked as estimates.
+below are from run release-1.0, the build of both levels from a clean checkout
+of commit ``dbcdf46`` (release 1.0) on the outline above. The partition's
+layout in that run is the same, byte for byte, as in run closure-2. The top
+was laid out again after the row under the notch's south edge was made to end
+two sites short of the notch, so its figures moved. Figures that the layout
+has not measured are marked as estimates.
 
 Hand-off views
 --------------
@@ -34,12 +37,12 @@ netlist's ports.
    * - view
      - content
      - built by
-     - status in run closure-2
+     - status in run release-1.0
    * - GDS
      - the merged layout, the kit's cells, the SRAMs and the partition's GDS
        included, with the L drawn as the cell boundary and the notch open
      - ``make build/xcor/final.gds``, copied by ``make xcor-views``
-     - Built. DRC and LVS pass in run closure-2 (see Sign-off).
+     - Built. DRC and LVS pass at both levels (see Sign-off).
    * - LEF
      - the abstract, described below
      - ``make xcor-views``, into ``build/xcor/views/``
@@ -59,7 +62,7 @@ netlist's ports.
    * - SPEF
      - extracted parasitics of the top, one extraction
      - ``make xcor-views``
-     - Built. The views check finds a D_NET for each of the 6,285 routed
+     - Built. The views check finds a D_NET for each of the 6,566 routed
        nets.
    * - SDC
      - the ``func`` and ``shift`` modes, with the port budgets below
@@ -74,16 +77,50 @@ netlist's ports.
 Sign-off
 ~~~~~~~~
 
-The whole sign-off of the partition in run closure-2 passed every check but
-``record``, which failed on two figures that had moved since they were
-recorded: the endpoints under exceptions (154 against 42) and the power
-(19.0 mW against 6.24 mW). The recording runs write the figures to the record
-instead of comparing them. In them the partition passed all 29 checks that
-apply to it, and the top all 30, DRC, LVS, timing and IR drop included. The
-top's ``levels`` check read the partition's recording run as passed. A whole
-run of the top before them failed only on ``levels``, since the partition's
-report that it read then said FAIL, and on ``record``, whose figures dated
-from an earlier outline.
+In run release-1.0 ``make signoff`` built both levels from the clean checkout
+and ran the whole sign-off of each. Both levels ended in SIGNOFF PASS. The
+partition passed 30 checks, with ``frozen``, ``rebuilt``, ``levels`` and
+``faults`` not applicable, and the top passed 31, with ``frozen``, ``rebuilt``
+and ``faults`` not applicable. DRC, LVS, timing, IR drop and ``record``
+passed at both levels. ``signoff run --release`` was then run on the same
+build for each level, each into its own output folder, and again both ended
+in SIGNOFF PASS with the same checks passed. In every top run the ``levels``
+check read the partition's report from ``make signoff`` as passed.
+
+The project's own checks that ``make signoff`` runs after sign-off also passed
+with nothing missed: scan shift, reset, clock trees, flat timing, TopMetal2
+spacing, the views check and the abstract check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func mode, worst slack (ns)
+     - slow
+     - typical
+     - fast (estimate)
+   * - setup, top with the partitions' Liberty views
+     - +1.705
+     - +2.990
+     - +3.717
+   * - hold, top with the partitions' Liberty views
+     - +0.210
+     - +0.122
+     - +0.070
+   * - setup, flat with the partitions' netlists
+     - +0.595
+     - +2.957
+     - +3.652
+   * - hold, flat with the partitions' netlists
+     - +0.186
+     - +0.106
+     - +0.058
+
+The first two rows are from the top's sign-off in run release-1.0, and the
+flat rows from the flat timing check, which times the top's netlist with each
+partition's own netlist and parasitics in place. In the top's sign-off the
+worst hold path at every corner runs from ``u_cap_b.buffer_mask[0]`` to the
+``A_BM[0]`` pin of ``u_buf_b``. The fast figures are estimates because the
+SRAM fast views are at -55 C (see Corners and extraction).
 
 The top's DRC and LVS treat ``corr_part`` and the kit's SRAMs as black boxes,
 and the partition's own runs check inside it. Density was not checked at
@@ -93,9 +130,10 @@ Both faults of run closure-1 are gone. ``sa_data[1]`` broke the antenna rule
 on Metal3 there (ratio 219 against 200). Every input port now has a diode
 beside its pin, and the antenna check finds no net over the limit.
 ``u_map.u_macro/A_DOUT[15]`` carried 64.8 fF against its 64 fF limit at slow.
-The layout's ECO stage (Cuttack-XCOR plan, section Levels) now buffers that
-net, and the electrical check finds no pin over its limit. The worst load at
-slow is 56.5 fF, at ``A_DOUT[14]``.
+The layout's ECO stage (Cuttack-XCOR plan, section Levels) now repairs every
+pin that comes within 11% of its limit, and in run release-1.0 it buffered
+``u_map``'s ``A_DOUT[13]``. The electrical check finds no pin over its limit,
+and the worst load at slow is 52.1 fF, at ``u_map.u_macro/A_DOUT[12]``.
 
 Corners and extraction
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -146,7 +184,7 @@ The notch's keep-out is the box from (1,743.84, 1,799.28) to
 (2,491.20, 3,001.32) um. Inside the block it holds no rows, no cells and no
 wires on any layer. The rows beside the notch end two sites (0.96 um) short of
 its west edge, the row under its south edge included, since the cells' NWell
-reaches 0.24 um past their outline. In the final GDS of the release run the
+reaches 0.24 um past their outline. In the final GDS of run release-1.0 the
 block's NWell stays 0.72 um inside the west edge and 5.52 um under the south
 edge, and none lies in the keep-out.
 
@@ -227,12 +265,13 @@ Clocks
      -
 
 The four functional clocks are asynchronous to each other, and the block
-synchronizes every crossing itself. In run closure-2 the flat ``core_clk``
-tree, the partitions' flops included, reaches its flops at 3.04 to 3.47 ns at
-slow with 0.43 ns of skew (Cuttack-XCOR plan, section Built trees). The SRAM
-clock pins are clocked early by design, at slow 1.26 to 1.34 ns in the
-partitions and 0.90 to 1.59 ns at the top. This offset is reported beside the
-skew and is not part of it.
+synchronizes every crossing itself. In run release-1.0 the top's ``core_clk``
+tree reaches the four partition pins at 1.14 to 1.29 ns at slow, 0.74 to
+0.84 ns at typical and 0.51 to 0.57 ns at fast. The flat tree, the partitions'
+flops included, reaches its flops at 3.18 to 3.59 ns at slow with 0.41 ns of
+skew (Cuttack-XCOR plan, section Built trees). The SRAM clock pins are clocked
+early by design, at slow 1.26 to 1.34 ns in the partitions and 1.16 ns at the
+top. This offset is reported beside the skew and is not part of it.
 
 Result port clock
 ~~~~~~~~~~~~~~~~~
@@ -251,23 +290,23 @@ and ``res_data``, and the 74 flops whose inputs ``res_ready`` reaches (those
      - flops driving the outputs
      - flops taking ``res_ready``
    * - slow
-     - 3.34 ns
-     - 3.30 to 3.31 ns
-     - 3.30 to 3.32 ns
+     - 3.38 ns
+     - 3.36 to 3.37 ns
+     - 3.31 to 3.37 ns
    * - typical
-     - 2.07 ns
-     - 2.04 to 2.05 ns
-     - 2.04 to 2.06 ns
+     - 2.10 ns
+     - 2.09 to 2.10 ns
+     - 2.06 to 2.10 ns
    * - fast
-     - 1.35 ns
-     - 1.33 to 1.34 ns
-     - 1.33 to 1.34 ns
+     - 1.38 ns
+     - 1.38 ns
+     - 1.35 to 1.38 ns
 
 Arrivals count from the block's ``core_clk`` pin, midway between early and
-late, as the timing run of the closure-2 sign-off gives them (slow with max
-RC, fast with min RC, 5% derates). The port's registers lie within 0.05 ns of
-the mean at every corner. The constraints take the register nearest the mean
-as the budgets' reference pin (``u_issue.pair_pixel[10]`` at slow). A
+late, as the timing run of the release-1.0 sign-off gives them (slow with
+max RC, fast with min RC, 5% derates). The port's registers lie within 0.07 ns
+of the mean at every corner. The constraints take the register nearest the
+mean as the budgets' reference pin (``u_run_ctrl.dropped`` at slow). A
 serializer whose registers are clocked later or earlier than the mean moves
 the port budgets below by the difference.
 
@@ -409,11 +448,12 @@ domain a chain.
      - 149
      - the ``ring_clk`` flops
 
-Lengths are from the chain files of both levels' layouts in run closure-2,
-and the floorplan check's walk of the placed top finds the same for chains 4
-to 7. A load of the longest chain takes 112 us at 20 MHz. The scan shift check
-shifted a pattern through every chain of both levels' layout netlists in run
-closure-2, each coming out after its chain's length of cycles.
+Lengths are from the chain files of both levels' layouts in run release-1.0,
+unchanged from run closure-2, and the floorplan check's walk of the placed top
+finds the same for chains 4 to 7. A load of the longest chain takes 112 us at
+20 MHz. The scan shift check shifted a pattern through every chain of both
+levels' layout netlists in run release-1.0, each coming out after its chain's
+length of cycles.
 
 Power
 -----
@@ -449,7 +489,28 @@ block's.
 
 The static drop inside the block is at most 3% per rail from its supply pins
 to any cell, shared 1.5% to the top's grid and 1.5% to the partitions' grids.
-The drop in the chip's grid up to the block's pins is outside that share. The
-SRAMs alone draw about 84 mW at typical and 200,000 frames/s (estimate from
-the kit's Liberty). The block's total power at the workload comes from
-sign-off and replaces that figure.
+The drop in the chip's grid up to the block's pins is outside that share.
+Sign-off's static analysis of run release-1.0, with ideal supplies at each
+level's own supply pins, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+     - limit
+   * - top, from the block's TopMetal2 pins
+     - 0.08% (0.92 mV)
+     - 0.06% (0.70 mV)
+     - 1.5%
+   * - partition, from its TopMetal1 pins
+     - 0.06% (0.68 mV)
+     - 0.06% (0.77 mV)
+     - 1.5%
+
+The SRAMs alone draw about 84 mW at typical and 200,000 frames/s (estimate
+from the kit's Liberty). Sign-off replaces that figure with 95.1 mW for the
+whole block at typical over the workload run's streaming interval, each
+partition counted at the 19.0 mW of its own run (run release-1.0). The
+activity comes from a run without cell delays, so glitch power is left out.
