@@ -16,7 +16,10 @@ Every other size, budget and count that the requirements do not fix is an
 estimate and is marked as one. Figures read from the kit's Liberty say so.
 Run closure-2 is the build of both levels from commit ``255d890`` and later,
 on the top outline of commit ``27c35cf`` with margins of 10.08 and 11.34 um and
-quiet channels of 4.2 um.
+quiet channels of 4.2 um. Run release-1.0 rebuilt both levels from a clean
+checkout of commit ``dbcdf46``. The partition's layout in it is byte for byte
+that of run closure-2, so the partition's figures below still name run
+closure-2.
 
 Levels
 ------
@@ -42,7 +45,7 @@ alone can move a count by half.
      - 1
      - 10,000
      - 3,592 (970 flops)
-     - 6,329
+     - 6,610
      - ``u_buf_a``, ``u_buf_b`` (RM_IHPSG13_2P_512x32_c2_bm_bist),
        ``u_map`` (RM_IHPSG13_1P_256x32_c2_bm_bist)
    * - partition
@@ -57,18 +60,20 @@ alone can move a count by half.
      -
      - 82,000
      - 77,060
-     - 90,973
+     - 91,254
      - 19
 
 Counts are standard cells without fill, from the synthesis and final stage
-summaries of run closure-2. The requirements ask for about 82,000 placed cells
-in all. Synthesis comes to 6% under that, placement to 87,485 (7% over) and
-the routed layouts to 11% over it. The difference is added in the layout. From
-synthesis to routing the partition gains 2,794 cells: 851 tie cells (synthesis
-leaves one of each, and the layout splits them over the tied pins), 1,876
-buffers and inverters of the clock tree and timing repair, 27 delay cells, 36
-antenna diodes and 4 others. The top gains 2,737: 557 tie cells, 1,687 buffers
-and inverters, 223 delay cells, 266 antenna diodes and 4 others.
+summaries of run closure-2 for the partition and of run release-1.0 for the top
+and the flat total (4 x 21,161 + 6,610). The requirements ask for about 82,000
+placed cells in all. Synthesis comes to 6% under that, placement to 87,527
+(7% over, run release-1.0) and the routed layouts to 11% over it. The
+difference is added in the layout. From synthesis to routing the partition
+gains 2,794 cells: 851 tie cells (synthesis leaves one of each, and the layout
+splits them over the tied pins), 1,876 buffers and inverters of the clock tree
+and timing repair, 27 delay cells, 36 antenna diodes and 4 others. In run release-1.0 the top gains 3,018: 557 tie
+cells, 1,924 buffers and inverters, 267 delay cells, 266 antenna diodes and 4
+others.
 
 The diodes are placed before global routing. The partition has one beside
 each of its 36 input ports. The top has 200 at the partitions' pins and one
@@ -86,7 +91,10 @@ that the flow uses. The repaired cells are legalized with every other cell
 locked, and only the nets they touch are routed again. In run closure-2 the
 stage left the partition as routed and added one buffer at the top
 (``max_cap3428``, sg13g2_buf_1) on the net of ``u_map``'s ``A_DOUT[15]``, the
-pin that sign-off found over its 64 fF limit in run closure-1.
+pin that sign-off found over its 64 fF limit in run closure-1. In run
+release-1.0 it found one capacitance violation at the top, added five buffers
+and resized eight cells. One of the buffers (``max_cap3468``, sg13g2_buf_1)
+takes the net of ``u_map``'s ``A_DOUT[13]``.
 
 The size parameter is ``LAGS``, the lags per level, and 6 to 10 are accepted.
 We set it to 10 from the first synthesis of the partition, which gave 14,634,
@@ -636,9 +644,9 @@ The floorplan check counts nets against free tracks on the placed top, every
 100 um up the lane and halfway along the channels, and takes 70% of the free
 tracks as usable. It counts the Metal2 and Metal4 tracks over the partitions'
 east ends that their abstract leaves free all the way up, which the routed top
-uses. At placement in run closure-2 the worst lane cut, at y = 1,809.3 um,
-has 144 nets on 277 usable tracks (159 Metal2, 184 Metal4 and 54 TopMetal1
-free). The sensor A channel has 24 nets on 66 usable tracks, and the quiet
+uses. At placement in run release-1.0 the worst lane cut, at y = 1,809.3 um,
+has 151 nets on 277 usable tracks (159 Metal2, 184 Metal4 and 54 TopMetal1
+free). The sensor A channel has 25 nets on 66 usable tracks, and the quiet
 channels carry no nets.
 
 Clocking
@@ -684,7 +692,8 @@ figures count flops only, and the SRAM offsets are reported beside them.
 Built trees
 ~~~~~~~~~~~
 
-The arrivals below are from the final layouts of run closure-2 in func mode.
+The arrivals below are from the final layouts of run release-1.0 in func mode
+(the partition's rows are unchanged from run closure-2).
 They are late arrivals with the 5% derate, on wires extracted with the flow
 platform's rules, as the clock tree check takes them. A partition's flops
 count from its clock pin, so the flat figure adds the top's arrival at each
@@ -709,28 +718,28 @@ counts that cell's few tens of ps twice.
      - 0.81 to 0.85
      - 0.55 to 0.58 (estimate)
    * - top, at the partition pins
-     - 1.00 to 1.05
-     - 0.64 to 0.68
-     - 0.44 to 0.47
+     - 1.14 to 1.29
+     - 0.74 to 0.84
+     - 0.51 to 0.57
    * - top, its own flops
-     - 3.35 to 3.47
-     - 2.12 to 2.20
-     - 1.42 to 1.47
+     - 3.43 to 3.59
+     - 2.18 to 2.29
+     - 1.46 to 1.53
    * - flat insertion (limit 5.1)
-     - 3.04 to 3.47
-     - 1.95 to 2.20
-     - 1.34 to 1.47
+     - 3.18 to 3.59
+     - 2.05 to 2.29
+     - 1.40 to 1.53
    * - flat skew (limit 0.7)
-     - 0.43
-     - 0.25
+     - 0.41
+     - 0.24
      - 0.13
 
 The partition meets its share with 0.41 ns of insertion and 0.20 ns of skew to
-spare at slow. At slow the flat skew is 0.43 ns against 0.7 ns, a margin of
-0.27 ns. Its early end is ``u_part1/u_acc1.acc_q[617]`` (3.04 ns), an
+spare at slow. At slow the flat skew is 0.41 ns against 0.7 ns, a margin of
+0.29 ns. Its early end is ``u_part0/u_acc1.acc_q[617]`` (3.18 ns), an
 accumulator register of the partition whose clock pin the top reaches first,
-and its late end is ``u_issue.buffer_a_q[2]`` (3.47 ns), a register at the A
-buffer's read port. The flat insertion stays 1.63 ns under its limit.
+and its late end is ``u_issue.index_3[8]`` (3.59 ns), a register of the issue
+pipeline. The flat insertion stays 1.51 ns under its limit.
 
 .. list-table::
    :header-rows: 1
@@ -742,19 +751,22 @@ buffer's read port. The flat insertion stays 1.63 ns under its limit.
      - SRAM write port, before the flops' mean (ns)
    * - ``sa_clk``
      - 128
-     - 1.94 to 1.99
-     - 0.05
-     - 0.96 (``u_buf_a``)
+     - 2.53 to 2.61
+     - 0.07
+     - 1.28 (``u_buf_a``)
    * - ``sb_clk``
      - 128
-     - 1.75 to 1.76
-     - 0.02
-     - 0.93 (``u_buf_b``)
+     - 1.56 to 1.59
+     - 0.03
+     - 0.77 (``u_buf_b``)
    * - ``ring_clk``
      - 149
-     - 1.22 to 1.24
-     - 0.02
+     - 1.28 to 1.35
+     - 0.07
      -
+
+In run release-1.0 ``sa_clk`` reaches its flops 0.09 ns inside its 2.7 ns
+limit at slow.
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -831,14 +843,14 @@ buys differs:
 - On the input side the offset takes 1.1 ns from the register-to-macro paths,
   which still leaves about 6.3 ns for logic.
 - On the buffers' write ports the same offset was planned on ``sa_clk`` and
-  ``sb_clk``. As built, the sensor muxes sit too close to those pins for it,
-  and the write ports are 0.96 and 0.93 ns early at slow (run closure-2, Built
-  trees), with hold repair covering the rest.
-- On ``core_clk`` the top's tree puts ``u_map`` and the A buffer's read port
-  0.90 ns and the B buffer's read port 1.59 ns ahead of the top's flops at
-  slow (run closure-2, clock tree check), against the 1.1 ns planned. The
-  0.90 ns falls short of the 1.01 ns sized above, and sign-off's hold check
-  still passes at every corner (worst hold slack 0.104 ns, at fast).
+  ``sb_clk``. As built, the write ports are 1.28 ns (``u_buf_a``) and 0.77 ns
+  (``u_buf_b``) early at slow (run release-1.0, Built trees). The B side falls
+  short of the plan, and hold repair covers the rest.
+- On ``core_clk`` the top's tree puts ``u_map`` and both buffers' read ports
+  1.16 ns ahead of the top's flops at slow (run release-1.0, clock tree check),
+  against the 1.1 ns planned and the 1.01 ns sized above. Sign-off's hold
+  check passes at every corner. Its worst hold slack is 0.070 ns at fast
+  (estimate), on the B buffer's write port.
 
 Hold at the output registers is not at risk, since the fastest read access is
 1.85 ns at fast.
@@ -868,9 +880,9 @@ sees ``scan_clk`` reach the four clock muxes and delays the legs into
 ``u_sa_clk_mux``, ``u_sb_clk_mux`` and ``u_ring_clk_mux`` itself, which brings
 those trees level with the core tree without a delay chain of our own. Hold
 repair takes the rest. Hold cells must stay under 10% of the standard-cell
-area in each partition and in the top. In run closure-2 hold repair left 13
-cells in the partition (0.03% of its standard-cell area) and 205 at the top
-(2.5%), as the clock tree check counts them.
+area in each partition and in the top. In run release-1.0 hold repair left 13
+cells in the partition (0.03% of its standard-cell area) and 406 at the top
+(4.3%), as the clock tree check counts them.
 
 Scan
 ----
@@ -956,13 +968,13 @@ is lower and is not used.
    * - top, flat over the L's core area
      - 6.482 mm2
      - 50%, within 1.0 point
-     - 49.3% after placement, 49.9% after routing
-     - run closure-2, floorplan check
+     - 49.3% after placement, 50.0% after routing
+     - run release-1.0, floorplan check
    * - top region alone
      - 1.353 mm2
      - 36% (estimate)
-     - 33.3% after placement, 34.1% after routing
-     - run closure-2, floorplan check
+     - 33.3% after placement, 34.3% after routing
+     - run release-1.0, floorplan check
 
 The flat figure is a mean over two parts of the L whose sizes are fixed. The
 partitions' column, 1,733.76 um wide over the core's height (5.164 mm2), is
@@ -993,13 +1005,13 @@ Sizes and margins
      - 18,000 (estimate)
      - run closure-2, synthesis and final summaries
    * - top cells
-     - 3,592 (970 flops), 6,329 after routing
+     - 3,592 (970 flops), 6,610 after routing
      - 10,000 (estimate)
-     - run closure-2, synthesis and final summaries
+     - run release-1.0, synthesis and final summaries
    * - placed cells, flat
-     - 90,973
+     - 91,254
      - about 82,000
-     - run closure-2, final summaries
+     - run release-1.0, final summaries
    * - partition outline
      - 1,714.08 x 737.10 um
      - 54% utilization
@@ -1013,9 +1025,9 @@ Sizes and margins
      - 20 um
      - run closure-2
    * - ``core_clk`` flat insertion and skew, slow
-     - 3.04 to 3.47 ns, 0.43 ns
+     - 3.18 to 3.59 ns, 0.41 ns
      - 5.1 ns, 0.7 ns
-     - run closure-2, Built trees
+     - run release-1.0, Built trees
    * - ``frame_cycles``
      - 540
      - 600
@@ -1029,9 +1041,9 @@ Sizes and margins
      - no wrap
      - exact
    * - lane tracks
-     - 144 nets on 277 usable tracks at the worst cut
+     - 151 nets on 277 usable tracks at the worst cut
      - no overflow
-     - run closure-2, floorplan check
+     - run release-1.0, floorplan check
    * - corridor tracks
      - 39 of 48
      - no overflow
