@@ -5,7 +5,9 @@ Cuttack-XCOR pairs the frames of two photon-counting sensors, A and B, and
 accumulates their pseudo-cross correlation over two multi-tau levels. This
 note gives everything that is visible at the top level's ports and registers,
 in enough detail to verify the block from it. Sizes follow the parameter
-``LAGS`` (lags per level), which is 10 in this design.
+``LAGS`` (lags per level), which is 10 in this design. It describes release
+1.1, and the revision table at the end lists what release 1.0 does
+differently.
 
 Ports
 -----
@@ -243,7 +245,7 @@ unlisted address are acknowledged and ignored, and a FETCH of CONTROL, of
    * - ``0x0004``
      - ID
      - R
-     - ``0x5843_01LL``, LL = ``LAGS``
+     - ``0x5843_02LL``, LL = ``LAGS``
    * - ``0x1000`` to ``0x10FF``
      - MAP
      - R/W
@@ -285,6 +287,15 @@ STATUS bits:
    * - 12
      - frame_error_b
      - sticky; as frame_error_a for side B
+   * - 23:16
+     - run
+     - run number of the run in progress, or of the last run
+
+The run number is 0 after ``core_rst_n``. It counts each START that is
+accepted, in the cycle in which the core takes it, and wraps from 255 to 0. A
+START that is dropped or ignored (Requests that meet) leaves it unchanged.
+The first run after a reset is therefore run 1, and the header of each result
+stream carries the number of the run that it ends.
 
 CLEAR_FLAGS clears bits 8 to 12. Node status, read at register address
 ``0xFFFF`` of a READ, belongs to the ring domain: bit 0 is ``core_ready`` (the
@@ -410,7 +421,8 @@ stream has 2354 words.
    * - 0
      - bits 31:24 ``0xC5``, bits 23:20 cause, bits 19:16 ``LAGS``, bits 15:0 zero
    * - 1
-     - bits 16:0 frames completed, other bits zero
+     - bits 31:24 run number of the run, bits 23:17 zero, bits 16:0 frames
+       completed
 
 A partition's words, in order:
 
@@ -457,8 +469,8 @@ another domain must see.
      - accepts again
    * - ``core_rst_n``
      - A busy run is discarded and no result stream is sent. ``res_valid`` is
-       low. Both sides disarm. Settings and STATUS return to reset values. The
-       map keeps its contents. The ring node drops WRITE and FETCH packets
+       low. Both sides disarm. Settings and STATUS return to reset values,
+       and the run number to 0. The map keeps its contents. The ring node drops WRITE and FETCH packets
        (``core_dropped``) until the core is ready.
      - a WRITE or FETCH whose byte 0 is sampled on the first ``ring_clk`` edge
        after release, or later
@@ -475,3 +487,20 @@ another domain must see.
        release, or later
 
 In scan mode the reset synchronizers are bypassed and the resets act directly.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ID
+     - behaviour
+   * - 1.1
+     - ``0x5843_02LL``
+     - as described here
+   * - 1.0
+     - ``0x5843_01LL``
+     - No run number. STATUS bits 23:16 and bits 31:24 of header word 1
+       read 0. Everything else is as in 1.1.
