@@ -102,10 +102,13 @@ doc/corr_part_layout.png: $(BUILD)/corr_part/final.odb flow/lib/picture.tcl
 # LEVELS
 # Each level's later stages and checks live beside its flow scripts.
 include flow/xcor/xcor.mk
+include flow/xcor/eco1.mk
+include flow/xcor/eco1_views.mk
 -include flow/corr_part/backend.mk
 include tools/equiv.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/checks_eco1.mk
 
 # PLACE STAGE CHECKS
 # The place stage must stop on each bad input, with the named check's
