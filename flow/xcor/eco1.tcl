@@ -187,12 +187,15 @@ for {set round 0} {$round < 20} {incr round} {
     }
 }
 
+proc place_at {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
 foreach inst $new_cells {
     set place [dict get $position $inst]
     if {![llength $place]} { error "eco: [$inst getName] has no placed neighbour" }
-    lassign $place x y
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
+    place_at $inst {*}$place
 }
 
 proc distance {inst x y} {
@@ -221,12 +224,57 @@ proc sibling_net {inst siblings pin} {
     error "eco: no net with room for [$inst getName] $pin among [llength $siblings] flops"
 }
 
-# CLOCK, RESET AND SCAN ENABLE
-# The flops join leaf nets of the built trees, which keeps the trees'
-# cells and places as they are.
+# CLOCK
+# Each flop joins the leaf net of its clock whose buffer lies nearest and
+# still has room, and moves beside that buffer, so that the tree's cells and
+# places stay as they are and its new wire is short. A leaf that took six new
+# flops 200 um away broke the clock slew limit at the typical corner.
 foreach item $new_flops {
     lassign $item inst clock_siblings reset_siblings
-    [$inst findITerm CLK] connect [sibling_net $inst $clock_siblings CLK]
+    lassign [inst_center $inst] x y
+    set leaves [dict create]
+    foreach name $clock_siblings {
+        set sibling [$block findInst $name]
+        if {$sibling eq "NULL"} continue
+        set net [pin_net $sibling CLK]
+        if {$net eq "NULL" || [dict exists $leaves $net]} continue
+        set driver [[$net getFirstOutput] getInst]
+        dict set leaves $net [list [distance $driver $x $y] $driver]
+    }
+    set chosen ""
+    foreach {net item} [lsort -stride 2 -index {1 0} -real [dict get $leaves]] {
+        if {[load_count $net] < $max_fanout} {
+            set chosen $net
+            break
+        }
+    }
+    if {$chosen eq ""} { error "eco: no leaf net of its clock has room for [$inst getName]" }
+    [$inst findITerm CLK] connect $chosen
+    set driver [lindex [dict get $leaves $chosen] 1]
+    place_at $inst {*}[inst_center $driver]
+    dict set position $inst [inst_center $driver]
+}
+
+# The gates settle again between the flops' new places.
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_cells {
+        if {[string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+        set xs {}
+        set ys {}
+        foreach other [neighbours $inst] {
+            lassign [expr {[dict exists $position $other] ? [dict get $position $other] : [inst_center $other]}] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        dict set position $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        place_at $inst {*}[dict get $position $inst]
+    }
+}
+
+# RESET AND SCAN ENABLE
+foreach item $new_flops {
+    lassign $item inst clock_siblings reset_siblings
     [$inst findITerm RESET_B] connect [sibling_net $inst $reset_siblings RESET_B]
 }
 

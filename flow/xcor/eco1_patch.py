@@ -355,8 +355,9 @@ def main():
 
     # SIBLINGS
     # A new flop's clock and reset come from a placed flop that shares them
-    # in the new netlist, since the layout has buffered both.
-    def siblings(cell, pin):
+    # in the new netlist, since the layout has buffered both. Every flop of
+    # the clock is offered, so that the layout can pick a leaf net nearby.
+    def siblings(cell, pin, local):
         net = new.cells[cell][1][pin]
         found = []
         for other, other_pin in new.loads[net]:
@@ -369,7 +370,7 @@ def main():
             fail(f"{cell} {pin}: no placed flop shares its net")
         module = cell.split(".", 1)[0] + "."
         same_module = [name for name in found if name.startswith(module)]
-        return sorted(same_module or found)
+        return sorted(same_module if local and same_module else found)
 
     # TCL DATA
     def tcl(item):
@@ -394,8 +395,8 @@ def main():
             output = "{new " + flop_net(arguments.prefix, register_name(cell), "Q") + "}"
             # The layout escapes the brackets of a register's name.
             layout_name = cell.replace("[", "\\[").replace("]", "\\]")
-            print(f"    {{{{{layout_name}}} {master} {{{pins} Q {output}}} {{{' '.join('{' + name + '}' for name in siblings(cell, 'CLK'))}}} "
-                  f"{{{' '.join('{' + name + '}' for name in siblings(cell, 'RESET_B'))}}}}}", file=out)
+            print(f"    {{{{{layout_name}}} {master} {{{pins} Q {output}}} {{{' '.join('{' + name + '}' for name in siblings(cell, 'CLK', False))}}} "
+                  f"{{{' '.join('{' + name + '}' for name in siblings(cell, 'RESET_B', True))}}}}}", file=out)
         print("}", file=out)
         print("set eco_sinks {", file=out)
         for cell, pin, target in reconnect:
