@@ -22,7 +22,7 @@ export PDK_ROOT FLOW_HOME THREADS
 .PHONY: all signoff record corr_part-synth corr_part-floorplan corr_part-pdn corr_part-place xcor-synth clean test FORCE
 .DELETE_ON_ERROR:
 
-all: corr_part-views xcor-views xcor-pictures doc/xcor_layout.png doc/corr_part_layout.png
+all: corr_part-views xcor-views xcor-pictures doc/xcor_layout.png doc/corr_part_layout.png xcor_eco1-views
 
 # STAMPS
 # A stamp holds the digest of a stage's inputs and its command, and is
@@ -186,7 +186,7 @@ eco-selftest: $(BUILD)/corr_part/route.odb $(BUILD)/xcor/route.odb flow/lib/eco.
 # Each step is a make target of its own, run in order whatever the others
 # gave, with its log in $(CI_DIR)/STEP.log.
 CI_DIR      = $(BUILD)/ci
-CI_STEPS    = function-xcor function-corr_part bench-time corr_part-place flow-checks-selftest equiv equiv-selftest \
+CI_STEPS    = function-xcor function-corr_part function-xcor_eco1 bench-time bench-time-eco1 corr_part-place flow-checks-selftest equiv equiv-selftest \
               early-corr_part early-xcor check-floorplan check-floorplan-selftest
 BENCH_LIMIT = 40
 
@@ -209,13 +209,25 @@ ci-function-xcor:
 ci-function-corr_part:
 	$(call signoff_step,signoff/corr_part.toml,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_DIR)/corr_part,PASS|PARTIAL|OPEN)
 
+# Release 1.1's patched RTL and bench, as release 1.0's.
+ci-function-xcor_eco1: xcor_eco1-src
+	$(call signoff_step,signoff/xcor_eco1.toml,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_DIR)/xcor_eco1,PASS|PARTIAL|OPEN)
+
 # The bench is rerun for every mutant and every netlist, so all its runs
 # together must stay within $(BENCH_LIMIT) s.
-ci-bench-time:
+# $(1) report of the function run
+define bench_time
 	@python3 -c 'import json, sys; seconds = json.load(open(sys.argv[1]))["figures"]["rtl_simulation_s"]; \
 	    limit = float(sys.argv[2]); verdict = "over" if seconds > limit else "within"; \
 	    print("bench runs %.1f s together, %s the limit of %g s" % (seconds, verdict, limit)); sys.exit(seconds > limit)' \
-	    $(CI_DIR)/xcor/report.json $(BENCH_LIMIT)
+	    $(1) $(BENCH_LIMIT)
+endef
+
+ci-bench-time:
+	$(call bench_time,$(CI_DIR)/xcor/report.json)
+
+ci-bench-time-eco1:
+	$(call bench_time,$(CI_DIR)/xcor_eco1/report.json)
 
 ci-corr_part-place: corr_part-place
 ci-flow-checks-selftest: flow-checks-selftest
@@ -248,12 +260,15 @@ test:
 .PHONY: flow-checks-selftest $(addprefix ci-,$(CI_STEPS))
 
 # SIGN-OFF
-# Both levels from whatever the build holds, the partition first since the
-# top's levels check reads its run, then the project's own checks.
+# Both levels of release 1.0 from whatever the build holds, the partition
+# first since the top's levels check reads its run, then release 1.1's ECO,
+# then the project's own checks on both releases.
 signoff:
 	$(MAKE) corr_part-signoff
 	$(MAKE) xcor-signoff
+	$(MAKE) xcor_eco1-signoff
 	$(MAKE) checks
+	$(MAKE) checks-eco1
 
 # RECORD
 # runs/signoff.csv holds the figures that every later run's record check
@@ -262,6 +277,7 @@ signoff:
 record:
 	signoff run signoff/corr_part.toml --record --out $(BUILD)/signoff/corr_part
 	signoff run signoff/xcor.toml --record --out $(BUILD)/signoff/xcor
+	signoff run signoff/xcor_eco1.toml --record --out $(BUILD)/signoff/xcor_eco1
 
 clean:
-	rm -rf $(BUILD)/corr_part $(BUILD)/xcor $(BUILD)/ci
+	rm -rf $(BUILD)/corr_part $(BUILD)/xcor $(BUILD)/xcor_eco1 $(BUILD)/ci

@@ -84,3 +84,11 @@ xcor_eco1-final: $(ECO1_DIR)/final.gds
 	@cat $(ECO1_DIR)/final.summary
 
 .PHONY: xcor_eco1-final
+
+# SIGN-OFF
+# The partition's and release 1.0's runs come first, since the levels check
+# reads the partition's run and the start layout is release 1.0's.
+xcor_eco1-signoff: $(ECO1_DIR)/final.gds $(ECO1_RTL) $(ECO1_BENCH) $(XCOR_PART_LEF) $(XCOR_PART_LIBS)
+	signoff run signoff/xcor_eco1.toml --out $(BUILD)/signoff/xcor_eco1
+
+.PHONY: xcor_eco1-signoff
