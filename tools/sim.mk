@@ -18,6 +18,9 @@ SIM_MODELS  = $(SIM_CELLS)/sg13g2_udp.v \
               $(SIM_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
               $(SIM_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
+# Builds the simulation executable $(2)/$(1) of top $(1) from the file list $(3).
+SIM_BUILD   = verilator --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module $(1) --Mdir $(2) -o $(1) -f $(3)
+
 SIM_JSON    = python3 -c 'import json, sys; d = json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
 SIM_DESIGN  = $(shell $(SIM_JSON) 'd["files"]')
 SIM_BENCH   = $(shell $(SIM_JSON) 'd["bench"]["files"]')
