@@ -293,7 +293,8 @@ STATUS bits:
 
 The run number is 0 after ``core_rst_n``. It counts each START that is
 accepted, in the cycle in which the core takes it, and wraps from 255 to 0. A
-START that is dropped or ignored (Requests that meet) leaves it unchanged.
+START that is dropped or ignored (Requests that meet), or withdrawn by a ring
+reset before the core takes it, leaves it unchanged.
 The first run after a reset is therefore run 1, and the header of each result
 stream carries the number of the run that it ends.
 
@@ -392,7 +393,8 @@ Requests that meet
   acknowledged, dropped, and STATUS.dropped is set. FETCH of any other
   register is served at any time.
 - A CONTROL write while busy acts on ABORT and CLEAR_FLAGS. Its START bit is
-  dropped and sets STATUS.dropped. CLEAR_FLAGS acts at any time.
+  dropped and sets STATUS.dropped, unless ABORT is set in the same write,
+  since a START with ABORT is no START. CLEAR_FLAGS acts at any time.
 - ABORT against the end of a run: if ABORT is taken before FRAMES_DONE
   reaches N, the cause is ABORT; otherwise it has no effect. Both orders
   give a complete result stream.
