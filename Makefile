@@ -104,6 +104,7 @@ doc/corr_part_layout.png: $(BUILD)/corr_part/final.odb flow/lib/picture.tcl
 include flow/xcor/xcor.mk
 include flow/xcor/eco1.mk
 include flow/xcor/eco1_views.mk
+include eco/bench.mk
 -include flow/corr_part/backend.mk
 include tools/equiv.mk
 include tools/sim.mk

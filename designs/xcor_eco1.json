@@ -55,7 +55,8 @@
       "+test=sweep",
       "+test=errors",
       "+test=abort",
-      "+test=arming"
+      "+test=arming",
+      "+test=runs"
     ]
   },
   "spec": "doc/interface.rst",
