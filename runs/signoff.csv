@@ -31,3 +31,19 @@ xcor,setup_slack_ns,1.7051
 xcor,synth_cells,3592
 xcor,timed_endpoints,5296
 xcor,wire_length_um,700849
+xcor_eco1,bench_frame_cycles,540
+xcor_eco1,bench_stream_end_ns,219183
+xcor_eco1,bench_stream_start_ns,97199
+xcor_eco1,cell_area_um2,114879
+xcor_eco1,core_area_um2,7.36034e+06
+xcor_eco1,die_area_um2,7.47689e+06
+xcor_eco1,excepted_endpoints,1124
+xcor_eco1,exceptions,24
+xcor_eco1,hold_slack_ns,0.069266
+xcor_eco1,max_delays_ns,58.333
+xcor_eco1,period_ns,8.333
+xcor_eco1,power_mw,95.1715
+xcor_eco1,setup_slack_ns,1.64293
+xcor_eco1,synth_cells,3657
+xcor_eco1,timed_endpoints,5344
+xcor_eco1,wire_length_um,746784
