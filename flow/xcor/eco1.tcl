@@ -228,7 +228,11 @@ proc sibling_net {inst siblings pin} {
 # Each flop joins the leaf net of its clock whose buffer lies nearest and
 # still has room, and moves beside that buffer, so that the tree's cells and
 # places stay as they are and its new wire is short. A leaf that took six new
-# flops 200 um away broke the clock slew limit at the typical corner.
+# flops 200 um away broke the clock slew limit at the typical corner, and six
+# beside the buffer still raised the tree's worst slew from 56 to 131 ps, so
+# a leaf takes two new flops at most.
+set max_leaf_flops 2
+set leaf_flops [dict create]
 foreach item $new_flops {
     lassign $item inst clock_siblings reset_siblings
     lassign [inst_center $inst] x y
@@ -243,12 +247,14 @@ foreach item $new_flops {
     }
     set chosen ""
     foreach {net item} [lsort -stride 2 -index {1 0} -real [dict get $leaves]] {
-        if {[load_count $net] < $max_fanout} {
+        set added [expr {[dict exists $leaf_flops $net] ? [dict get $leaf_flops $net] : 0}]
+        if {[load_count $net] < $max_fanout && $added < $max_leaf_flops} {
             set chosen $net
             break
         }
     }
     if {$chosen eq ""} { error "eco: no leaf net of its clock has room for [$inst getName]" }
+    dict incr leaf_flops $chosen
     [$inst findITerm CLK] connect $chosen
     set driver [lindex [dict get $leaves $chosen] 1]
     place_at $inst {*}[inst_center $driver]
