@@ -22,7 +22,8 @@ export PDK_ROOT FLOW_HOME THREADS
 .PHONY: all signoff record corr_part-synth corr_part-floorplan corr_part-pdn corr_part-place xcor-synth clean test FORCE
 .DELETE_ON_ERROR:
 
-all: corr_part-views xcor-views xcor-pictures doc/xcor_layout.png doc/corr_part_layout.png xcor_eco1-views
+all: corr_part-views xcor-views xcor-pictures doc/xcor_layout.png doc/corr_part_layout.png xcor_eco1-views \
+     doc/xcor_eco1_layout.png
 
 # STAMPS
 # A stamp holds the digest of a stage's inputs and its command, and is

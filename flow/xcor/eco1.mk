@@ -92,3 +92,10 @@ xcor_eco1-signoff: $(ECO1_DIR)/final.gds $(ECO1_RTL) $(ECO1_BENCH) $(XCOR_PART_L
 	signoff run signoff/xcor_eco1.toml --out $(BUILD)/signoff/xcor_eco1
 
 .PHONY: xcor_eco1-signoff
+
+# README PICTURE
+# Release 1.1's final layout, generated and committed as release 1.0's is.
+doc/xcor_eco1_layout.png: $(ECO1_DIR)/final.odb flow/xcor/image.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO1_DIR) STAGE=final NETLIST=$(ECO1_DIR)/synth.v \
+	    PART_LEF=$(XCOR_PART_LEF) IMAGE_RESOLUTION=5.0 IMAGE_FILE=$(abspath $@) \
+	    $(PICTURE) -exit -no_init -no_splash -threads $(THREADS) flow/xcor/image.tcl,$(ECO1_DIR)/readme-picture.log)
