@@ -514,3 +514,56 @@ from the kit's Liberty). Sign-off replaces that figure with 95.1 mW for the
 whole block at typical over the workload run's streaming interval, each
 partition counted at the 19.0 mW of its own run (run release-1.0). The
 activity comes from a run without cell delays, so glitch power is left out.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a run number (Cuttack-XCOR interface, Registers, Result
+stream and Revisions). It was made as an ECO on release 1.0's routed top, and
+the partition is release 1.0's. For the serializer's owner:
+
+- Bits 31:24 of header word 1 carry the number of the run that the stream
+  ends, where release 1.0 sent 0. Bits 23:17 stay 0 and bits 16:0 still
+  hold the frames completed, so a reader that masks bits 16:0 sees no
+  change.
+- STATUS bits 23:16 read the run number, and ID reads ``0x5843_02LL``.
+- No port, pin, pin shape, pin order, outline, notch keep-out or supply pin
+  changed. Sign-off's frozen check holds the ECO layout to release 1.0's on
+  all of them, and the views check passes on release 1.1's views in
+  ``build/xcor_eco1/views/``.
+
+Figures that moved, from run release-1.1 (both releases built from commit
+``71da7e2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - mean ``core_clk`` arrival at the top's registers, slow / typical / fast
+     - 3.38 / 2.10 / 1.38 ns
+     - 3.42 / 2.12 / 1.39 ns
+   * - result port registers, arrival from the clock tree check, slow
+     - 3.47 to 3.48 ns
+     - 3.50 to 3.52 ns
+   * - port skew, shift mode (sign-off)
+     - 0.50 ns
+     - 0.48 ns
+   * - setup slack, func, slow / hold slack, fast
+     - +1.705 / +0.070 ns
+     - +1.640 / +0.069 ns
+   * - power over the streaming interval
+     - 95.1 mW
+     - 95.2 mW
+   * - static IR drop, worst rail
+     - 0.076%
+     - 0.077%
+
+The result port's registers moved later by about 0.03 ns with the rest of
+the top's ``core_clk`` registers, because the new flops joined leaf nets of
+the tree and the router rerouted some clock wires beside the changed nets.
+In that check the 34 flops that drive the outputs lie within 0.05 ns of the
+mean of the top's ``core_clk`` registers, and sign-off times the port
+budgets above against the mean arrival and passes them. The Liberty views of
+release 1.1 give the new arcs at each corner.

@@ -161,3 +161,27 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 0 / 0
      - 321,274 um2, 55.7% / 113,240 um2, 49.3% flat
      - closure
+   * - eco1-trial
+     - xcor_eco1
+     - ECO stage on release 1.0's final top, whole sign-off with release
+       1.0's bench: FAIL on clocks (208 ps clock slew at the new flops) and
+       on every bench run (ID)
+     - +1.407
+     - 0
+     - +0.069 fast
+     - 0
+     - 0
+     - 115,008 um2
+     - eco1
+   * - release-1.1
+     - corr_part, xcor, xcor_eco1
+     - make signoff from a clean checkout of 71da7e2, then signoff run
+       --release: SIGNOFF PASS on all three, every own check passing on both
+       releases
+     - +0.897 / +1.705 / +1.640 (flat +0.595)
+     - 0
+     - +0.135 / +0.070 / +0.069 fast (flat +0.050)
+     - 0
+     - 0 / 0 / 0
+     - 321,274 um2 / 113,240 um2 / 114,855 um2, 49.5% flat
+     - eco1

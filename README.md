@@ -11,45 +11,79 @@ of 10 lags (radix-4 Booth 9x9 multipliers into 40-bit accumulators), with
 valid/ready port between runs, and settings and the map are loaded over a
 byte-wide register ring. The partition `corr_part` is hardened once and placed
 four times in the L-shaped top `xcor`; the design holds 19 SRAM macros.
+Release 1.1 adds an 8-bit run number, read in STATUS and in the result
+header, as a functional ECO of the top on release 1.0's routed layout.
 
-![Layout of the top level](doc/xcor_layout.png)
+![Layout of the top, release 1.1](doc/xcor_eco1_layout.png)
+
+## Releases
+
+| release | commit | content | sign-off configuration, build folder |
+|---|---|---|---|
+| 1.1 | `71da7e2` | run number in STATUS bits 23:16 and header word 1 bits 31:24, ID `0x5843_02LL`; an all-layer functional ECO of the top (release 1.0 has no spare cells), the partition unchanged | `signoff/xcor_eco1.toml`, `build/xcor_eco1/` |
+| 1.0 | `dbcdf46` | first release | `signoff/corr_part.toml`, `signoff/xcor.toml`, `build/corr_part/`, `build/xcor/` |
+
+Release 1.0 stays buildable from this repository: `rtl/`, `tb/`,
+`constraints/` and its flow are frozen, and `make` rebuilds its databases
+exactly (the top's and the partition's final DEF repeat byte for byte).
+Release 1.1's RTL and bench changes are the patches in `eco/`, which make
+applies to a copy under `build/xcor_eco1/src`; the ECO stage
+(`flow/xcor/eco1.tcl`) starts from release 1.0's final top.
 
 ## Targets and results
 
 Figures come from the release run: `make signoff` from a clean checkout of
-commit `dbcdf46` (release 1.0) into an empty build folder, then `signoff run
---release` on both levels (record `runs/closure.rst`). Timing is at the slow
-corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty
-unless stated; "flat" figures come from the project's own check across the
+commit `71da7e2` (release 1.1) into an empty build folder, which built
+release 1.0 at both levels and then the ECO, followed by `signoff run
+--release` on all three configurations (record `runs/eco1.rst`). The top's
+figures are release 1.1's, from the ECO layout. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainty unless
+stated; "flat" figures come from the project's own check across the
 hierarchy.
 
-| target | limit | corr_part | xcor |
+| target | limit | corr_part | xcor, release 1.1 |
 |---|---|---|---|
-| core_clk period, setup | 8.333 ns | +0.897 ns | +1.705 ns; flat +0.595 ns |
-| hold, both modes, slow/typical/fast | >= 0 | +0.135 ns (fast) | +0.070 ns; flat +0.058 ns (fast) |
-| hold-fixing cells | < 10% of cell area | 0.03% (13 cells) | 4.3% (406 cells) |
+| core_clk period, setup | 8.333 ns | +0.897 ns | +1.640 ns; flat +0.595 ns |
+| hold, both modes, slow/typical/fast | >= 0 | +0.135 ns (fast) | +0.069 ns; flat +0.050 ns (fast) |
+| hold-fixing cells | < 10% of cell area | 0.03% (13 cells) | 4.2% (403 cells) |
 | frame processing (bench_frame_cycles) | <= 600 cycles | 540 | 540 |
 | outline (die_area_um2) | <= 1,303,000 / 7,590,000 um2 | 1,263,448 um2 | 7,476,888 um2 (L's box) |
-| utilization | 54% / 50% flat | 55.0% placed, 55.7% routed | 49.3% flat over the L, placed |
+| utilization | 54% / 50% flat | 55.0% placed, 55.7% routed | 49.5% flat over the L, final |
 | partition channels | <= 20 um | | 19.74, 4.20 and 4.20 um |
-| core_clk insertion, skew (flat) | 5.1 ns, 0.7 ns | 2.04 to 2.09 ns inside, 0.05 ns | 3.18 to 3.59 ns, 0.41 ns |
-| sa_clk / sb_clk insertion, skew | 2.7 ns, 0.5 ns | | 2.53 to 2.61 / 1.56 to 1.59 ns, 0.07 / 0.03 ns |
+| core_clk insertion, skew (flat) | 5.1 ns, 0.7 ns | 2.04 to 2.09 ns inside, 0.05 ns | 3.19 to 3.63 ns, 0.43 ns |
+| sa_clk / sb_clk insertion, skew | 2.7 ns, 0.5 ns | | 2.54 to 2.62 / 1.58 to 1.61 ns, 0.07 / 0.03 ns |
 | ring_clk skew | 0.8 ns | | 0.07 ns |
-| static IR drop, worst rail | 1.5% a level | 0.064% | 0.076% |
+| static IR drop, worst rail | 1.5% a level | 0.064% | 0.077% |
 | TopMetal2 wide-line spacing | 5 um over 50 um | no TopMetal2 | no line over 5 um wide |
 | DRC, LVS | clean | clean (main rules) | clean (main and extra rules) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (xcor_eco1; release 1.0's xcor passes too) |
+
+The ECO's own targets, goals of `signoff/xcor_eco1.toml` set from the
+patch's synthesis:
+
+| ECO figure | goal | measured |
+|---|---|---|
+| cells added | <= 229 | 201 (175 gates and 8 flops of the patch, 18 buffers) |
+| cells removed | <= 90 | 64 (49 gates of the old cones, 15 buffers and delay cells on them) |
+| cells moved | 0 | 0 |
+| nets rerouted | <= 686 | 654 |
+| frozen: ports, pins, pin order, outline, placement, clock tree | kept | kept, but for the 64 removed cells and the 8 new flops |
 
 Cells and power, from the same runs:
 
-| figure | corr_part | xcor |
+| figure | corr_part | xcor, release 1.1 |
 |---|---|---|
-| cells at synthesis | 18,367 (LAGS 10) | 3,592 own cells |
-| cells after routing | 21,161 | 6,610 own cells |
-| placed cells, flat | | 91,254 (4 x 21,161 + 6,610), against the requirements' "about 82,000" |
-| power over the streaming interval | 19.0 mW (SRAMs 11.7, clock 1.5, logic 5.7) | 95.1 mW with the four partitions (own SRAMs 10.9, clock 2.3, logic 5.9) |
+| cells at synthesis | 18,367 (LAGS 10) | 3,657 own cells (3,592 in release 1.0) |
+| cells after routing | 21,161 | 6,747 own cells (6,610 in release 1.0) |
+| placed cells, flat | | 91,391 (4 x 21,161 + 6,747), against the requirements' "about 82,000" |
+| power over the streaming interval | 19.0 mW (SRAMs 11.7, clock 1.5, logic 5.7) | 95.2 mW with the four partitions (release 1.0: 95.1 mW) |
 | mutants caught, all / control | 29 of 30 / 16 of 20 | 28 of 30 / 18 of 20 |
 | coverage, lines / branches | 100% / 98.4% | 100% / 99.0% |
+
+Cells at synthesis count every cell of the synthesized netlist (sign-off's
+`synth_cells`). Sign-off's size check counts logic cells, buffers and ties
+aside: the partition's 18,367 cells hold 859 buffers and 2 tie cells, which
+leaves the 17,506 that its note gives against the locked limit of 36,000.
 
 `bench_frame_cycles` is the time of the workload run's last frame, in core
 cycles, from the later of the two sensors' `fval` falls to the first result
@@ -63,28 +97,36 @@ nothing is padded or cut. The `cells` figure of the locked limits (36,000 and
 
 ## Status
 
-- Release 1.0 is commit `dbcdf46`. From a clean checkout of it,
-  `make signoff` rebuilt both levels to GDS, ran the sign-off command on each
-  and ran the project's own checks: both levels end SIGNOFF PASS with the
-  record compared, and every own check passes (scan shift, reset, clock
-  trees, flat timing, TopMetal2 spacing, hand-off views, abstract).
-  `signoff run --release` passes on both levels. `signoff/pending` is empty.
-- Closed since the first whole sign-off: the outline goals of both levels,
-  the reset check (the drain's byte register now has a reset, and each scan
-  output is gated by `scan_mode`), the partition's clock share (re-derived
-  from the built trees, with the flat figure as the limit), power at
-  sustained traffic, the ECO stage at both levels, the L-shaped abstract and
-  GDS boundary, and the views check. The run records are
-  `runs/closure.rst`, `runs/power.rst` and `runs/mutants.rst`.
-- RTL freeze was declared at commit `db153ba`. One RTL change followed, the
-  drain register's reset, for the reset check's miss.
+- Release 1.1 is commit `71da7e2`. From a clean checkout of it, `make
+  signoff` rebuilt release 1.0 at both levels and the ECO, and ran the
+  sign-off command on corr_part, xcor and xcor_eco1: all three ended SIGNOFF
+  PASS with their records compared, xcor_eco1 with its [frozen] table kept
+  and its goals met. The project's own checks passed on both releases' top
+  layouts (scan shift through every chain, reset, clock trees, flat timing,
+  TopMetal2 spacing, floorplan, hand-off views, abstract). `signoff run
+  --release` passed on all three configurations. `signoff/pending` is empty.
+- The run number's wrap from 255 to 0 takes 257 runs (28 s in the
+  simulator), more than the bench's 40 s budget leaves, so it is a run of its
+  own, `make xcor_eco1-wrap`, outside sign-off and CI. It passed on the
+  release 1.1 copy. The listed bench runs check the run number up to run 17,
+  after each reset alone, dropped and ignored STARTs and an aborted run.
+- Release 1.0 (commit `dbcdf46`) still rebuilds and passes from this
+  repository; its record is `runs/closure.rst`.
 - Open and known weaknesses:
   - The partition's DRC leaves out the kit's extra rules, as the sign-off
     command does for a release of a block over 10,000 cells; the top runs
     them and passes.
-  - Nine mutant survivors stay (one of the partition's 30 drawn over all
-    modules and four of its 20 in control logic, two and two at the top);
-    `runs/mutants.rst` gives for each why no port shows it.
+  - Nine mutant survivors stay from release 1.0 (`runs/mutants.rst`). The
+    mutant check runs the listed bench runs only, so a mutant in the run
+    number's upper bits would be caught only by the wrap run; none was drawn.
+  - The ECO copies the changed registers' cones from the patched netlist and
+    reuses release 1.0's gates only where their structure matches, so it
+    added 175 gates where the patched synthesis grew by 65 cells, and the
+    wire length grew by 6.6%.
+  - The ECO's goals were derived from the patch's synthesis but written after
+    the first trial of the ECO stage. Sign-off counts 654 rerouted nets where
+    the stage's own comparison of wires counts 593; the difference was not
+    traced.
   - Sign-off's SRAM power is about a third below what the counted accesses
     give, because its power analysis weights the SRAMs' enable states as
     independent; with the counted accesses a partition draws about 24.9 mW
@@ -110,14 +152,22 @@ project's sign-off), the synthesis, layout, simulation and equivalence tools
 named in `tools/README.rst`, OpenROAD and KLayout, Verilator, and the IHP
 SG13G2 kit in `$PDK_ROOT`.
 
-    make test        # landing checks: function sign-off, flow to placement,
-                     # equivalence, early sign-off, floorplan check
-    make             # both levels to GDS, every hand-off view, pictures
-    make signoff     # whole sign-off of both levels and the own checks
-    make record      # whole runs that write runs/signoff.csv anew
+    make test            # landing checks: function sign-off of both releases,
+                         # flow to placement, equivalence, early sign-off,
+                         # floorplan check
+    make                 # release 1.0 at both levels and release 1.1 to GDS,
+                         # every hand-off view, pictures
+    make signoff         # whole sign-off of corr_part, xcor and xcor_eco1,
+                         # and the own checks on both releases
+    make record          # whole runs that write runs/signoff.csv anew
+    make xcor_eco1-wrap  # release 1.1's run number wrap, 257 runs
 
 `make test` is what CI runs (`.ci/run`); it ends with one `N passed, M
 failed` line. Build results go to `build/`, which is never committed.
+
+Release 1.1 is built by `make xcor_eco1-final` (patched copy, its
+synthesis, the functional patch and the ECO stage into `build/xcor_eco1/`),
+`make xcor_eco1-views`, `make xcor_eco1-signoff` and `make checks-eco1`.
 
 The flow runs floorplan, pdn, place, cts, route, eco and final at each level.
 The ECO stage reads the routed database, times both modes at the three
@@ -127,8 +177,11 @@ that nothing needed a change.
 
 ## Hand-off views
 
-`make corr_part-views` and `make xcor-views` write each level's views into
-`build/corr_part/views/` and `build/xcor/views/` from the final layout.
+`make xcor_eco1-views` writes release 1.1's views into
+`build/xcor_eco1/views/` from the ECO's final layout, and `make
+corr_part-views` and `make xcor-views` write release 1.0's views of each level
+into `build/corr_part/views/` and `build/xcor/views/`. Release 1.1 changes no
+port, pin or pin order, and its partition views are release 1.0's.
 
 | view | file | corner and extraction |
 |---|---|---|
@@ -144,9 +197,10 @@ abstract LEF (pins 2 um long, wide obstructions grown by the kit's wide-line
 spacing), its GDS and one Liberty view a corner (slow, typical, fast), each
 written in a session of its own on the platform's nominal extraction.
 
-`make check-views` reads the views back and compares ports, pins, arcs and
-nets with the routed layout; `make check-abstract` reads the LEF into an empty
-database and confirms the L and the free notch. The kit's SRAM fast views are
+`make check-views` (`check-views-eco1` for release 1.1) reads the views back
+and compares ports, pins, arcs and nets with the routed layout; `make
+check-abstract` (`check-abstract-eco1`) reads the LEF into an empty database
+and confirms the L and the free notch. The kit's SRAM fast views are
 at -55 C, so fast-corner figures through a macro are estimates. Integration
 details (pin order, clock arrival at the result port, budgets, resets, scan)
 are in `doc/integration.rst`.
@@ -157,6 +211,7 @@ are in `doc/integration.rst`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model and self-checking testbench |
+| `eco/` | release 1.1's RTL, model and bench patches, and its wrap run |
 | `constraints/` | SDC by level and mode, and the flow's variants |
 | `flow/` | Tcl stage scripts per level, shared procedures in `flow/lib/` |
 | `scripts/` | the project's own checks |
