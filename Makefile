@@ -211,9 +211,10 @@ ci-function-xcor:
 ci-function-corr_part:
 	$(call signoff_step,signoff/corr_part.toml,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_DIR)/corr_part,PASS|PARTIAL|OPEN)
 
-# Release 1.1's patched RTL and bench, as release 1.0's.
+# Release 1.1's patched RTL and bench. Its mutants took 6 of the 22 minutes
+# that CI then ran, over the 20-minute aim, so they run in make signoff only.
 ci-function-xcor_eco1: xcor_eco1-src
-	$(call signoff_step,signoff/xcor_eco1.toml,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_DIR)/xcor_eco1,PASS|PARTIAL|OPEN)
+	$(call signoff_step,signoff/xcor_eco1.toml,--only lock$(comma)design$(comma)bench$(comma)coverage,$(CI_DIR)/xcor_eco1,PASS|PARTIAL|OPEN)
 
 # The bench is rerun for every mutant and every netlist, so all its runs
 # together must stay within $(BENCH_LIMIT) s.

@@ -163,7 +163,11 @@ SG13G2 kit in `$PDK_ROOT`.
     make xcor_eco1-wrap  # release 1.1's run number wrap, 257 runs
 
 `make test` is what CI runs (`.ci/run`); it ends with one `N passed, M
-failed` line. Build results go to `build/`, which is never committed.
+failed` line. It runs the lock, design, bench and coverage checks of both
+releases and the mutants of release 1.0. Release 1.1's mutants took 513 s
+with its other checks and brought CI to 22 minutes, over its 20-minute aim,
+so they run only in `make signoff`. Build results go to `build/`, which is
+never committed.
 
 Release 1.1 is built by `make xcor_eco1-final` (patched copy, its
 synthesis, the functional patch and the ECO stage into `build/xcor_eco1/`),
