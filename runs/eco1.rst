@@ -230,6 +230,15 @@ outside sign-off and CI, and passed::
 
     pass  test=wrap                  28.0 s
 
+CI
+--
+
+``.ci/run`` from a clean clone with an empty HOME passed 13 of 13 steps in
+22 minutes when it ran release 1.1's mutants (its function step took 513 s),
+over the 20-minute aim. Without them it passed 13 of 13 in 15.4 minutes,
+the function step of release 1.1 taking 137 s, and its mutants run in
+``make signoff`` only.
+
 Not checked
 -----------
 
