@@ -5,6 +5,10 @@ THREADS = 4
 SYNTH        = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 
+# The 133 MHz grade is synthesized at high effort, which searches longer for
+# faster adders and sizes.
+SYNTH_GRADE_OPTIONS = -effort high
+
 # PLACE AND ROUTE
 PNR       = laypnr
 PNR_FLAGS = -exit -no_init -no_splash -threads $(THREADS)

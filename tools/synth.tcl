@@ -34,7 +34,9 @@ if {[llength $gates]} { set_dont_touch $gates }
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -stages $out_dir/stages
+# A speed grade passes its own effort and goal.
+set options [expr {[info exists env(SYNTH_OPTIONS)] ? $env(SYNTH_OPTIONS) : ""}]
+synthesize -stages $out_dir/stages {*}$options
 
 write_netlist $env(SYNTH_NETLIST)
 report_results > $out_dir/results.rpt
