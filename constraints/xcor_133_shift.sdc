@@ -1,0 +1,2 @@
+# Shift runs on scan_clk alone, which the grade leaves as released.
+source constraints/xcor_shift.sdc
