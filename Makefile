@@ -107,10 +107,12 @@ include flow/xcor/eco1.mk
 include flow/xcor/eco1_views.mk
 include eco/bench.mk
 -include flow/corr_part/backend.mk
+include flow/grade133.mk
 include tools/equiv.mk
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/checks_eco1.mk
+include scripts/checks_133.mk
 
 # PLACE STAGE CHECKS
 # The place stage must stop on each bad input, with the named check's

@@ -37,24 +37,36 @@ set band 500.0
 set halo 10.0
 set east_end_least 120.0
 set cell_area [scan_cell_area]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {2 * $macro_height + $band}]
-set core_width [expr {$core_area / $core_height}]
-set least_width [expr {2 * $macro_width + 2 * $halo + $east_end_least}]
-if {$core_width < $least_width} {
-    set core_width $least_width
-    set core_height [expr {$core_area / $core_width}]
-}
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+if {[info exists ::env(FOOTPRINT_DEF)]} {
+    # A speed grade takes the released outline, whatever its cells need.
+    source $flow_lib/footprint.tcl
+    lassign [footprint_outline $::env(FOOTPRINT_DEF)] die core
+    lassign $core margin_x margin_y core_east core_north
+    set core_width [expr {$core_east - $margin_x}]
+    set core_height [expr {$core_north - $margin_y}]
+    set die_width [lindex $die 2]
+    set die_height [lindex $die 3]
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    set core_height [expr {2 * $macro_height + $band}]
+    set core_width [expr {$core_area / $core_height}]
+    set least_width [expr {2 * $macro_width + 2 * $halo + $east_end_least}]
+    if {$core_width < $least_width} {
+        set core_width $least_width
+        set core_height [expr {$core_area / $core_width}]
+    }
+    set rows [expr {int(ceil($core_height / $row_height))}]
+    set sites [expr {int(ceil($core_width / $site_width))}]
+    set core_width [expr {$sites * $site_width}]
+    set core_height [expr {$rows * $row_height}]
 
-# The margins keep the rows on the site grid and the horizontal tracks.
-set margin_x [expr {5 * $site_width}]
-set margin_y $row_height
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+    # The margins keep the rows on the site grid and the horizontal tracks.
+    set margin_x [expr {5 * $site_width}]
+    set margin_y $row_height
+    set die_width [expr {$core_width + 2 * $margin_x}]
+    set die_height [expr {$core_height + 2 * $margin_y}]
+}
+
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -107,10 +119,14 @@ set pin_top [expr {0.4 * $die_height}]
 # Pins reach 2 um into the block, so that the partition's own wire meets the
 # inner end and the top's router lands on the outer end a spacing away.
 set_pin_length -hor_length 2.0 -ver_length 2.0
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks \
-    -exclude top:* -exclude bottom:* -exclude left:* \
-    -exclude right:[format %.2f $pin_top]-[format %.2f $die_height] \
-    -exclude right:0-[format %.2f [expr {$margin_y + 10}]]
+if {[info exists ::env(FOOTPRINT_DEF)]} {
+    footprint_pins $::env(FOOTPRINT_DEF)
+} else {
+    place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks \
+        -exclude top:* -exclude bottom:* -exclude left:* \
+        -exclude right:[format %.2f $pin_top]-[format %.2f $die_height] \
+        -exclude right:0-[format %.2f [expr {$margin_y + 10}]]
+}
 
 # SCAN
 scan_swap scan_en

@@ -9,6 +9,10 @@ set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdfbbp_1}
 # is, gives the flops the places by which the four chains are stitched.
 set density 0.65
 global_placement -density $density
+if {[info exists ::env(SPARE_PITCH)]} {
+    source $flow_lib/spares.tcl
+    place_spares {*}$::env(SPARE_PITCH) $::env(SPARE_CLOCK) scan_en
+}
 scan_stitch 4 100.0 {stage_q\[0\]} $build_dir/scan_chains.txt
 
 # The functional constraints hold the test inputs at 0, and a port or net

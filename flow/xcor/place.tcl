@@ -9,6 +9,10 @@ set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdfbbp_1}
 # chains 4 to 7 are stitched, one clock domain a chain.
 set density 0.5
 global_placement -density $density
+if {[info exists ::env(SPARE_PITCH)]} {
+    source $flow_lib/spares.tcl
+    place_spares {*}$::env(SPARE_PITCH) $::env(SPARE_CLOCK) scan_en
+}
 
 set list [open $build_dir/scan_chains.txt w]
 foreach chain {4 5 6 7} clock {core_clk sa_clk sb_clk ring_clk} {
