@@ -102,7 +102,52 @@ The frozen and goals checks of xcor_eco1::
      - 654
 
 The stage's own comparison of wires before and after counts 593 rerouted
-nets against sign-off's 654. We did not trace the difference.
+nets against sign-off's 654. We traced the difference afterwards with
+``scripts/compare_route_nets.py``, which compares the NETS sections of the
+start and final DEFs of run release-1.1 net by net (pins, wire text, and the
+wire's elements in any order) and reads the stage's list of rerouted nets
+from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - the stage
+     - sign-off
+   * - added by the patch or by repair (``eco1_net_0``, ``net3470``)
+     - 201
+     - 201
+     - 201
+   * - pins changed, rerouted (``_0015_``, ``clknet_leaf_48__0218_``)
+     - 190
+     - 190
+     - 190
+   * - same pins, rerouted by the router around a changed net (``_0009_``)
+     - 199
+     - 199
+     - 199
+   * - same shapes, written in another order (``_1486_``, ``net2504``)
+     - 3
+     - 3
+     - 0
+   * - removed with the dead cones (``_0459_``, ``_0554_``)
+     - 64
+     - 0
+     - 64
+   * - total
+     - 657
+     - 593
+     - 654
+
+The stage counts every net of the final layout whose wire text differs from
+the start, and new nets, so it cannot see a net that the patch removed, and
+it counts the three nets whose elements only changed order. The stage's 593
+names match the first four rows exactly. Sign-off's reports give only its
+figure, not its nets, so its column is inferred: leaving out the reordered
+nets and adding the removed ones is the only combination of these classes
+that gives 654. The supply nets' wiring is unchanged, and no net was renamed
+(no added net has a removed net's pins).
 
 Release 1.0's top against release 1.1's, both from run release-1.1 (slack in
 ns, worst over each mode's endpoints; fast-corner figures through a macro are

@@ -125,8 +125,10 @@ nothing is padded or cut. The `cells` figure of the locked limits (36,000 and
     wire length grew by 6.6%.
   - The ECO's goals were derived from the patch's synthesis but written after
     the first trial of the ECO stage. Sign-off counts 654 rerouted nets where
-    the stage's own comparison of wires counts 593; the difference was not
-    traced.
+    the stage's own comparison of wires counts 593: sign-off also counts the
+    64 nets that the patch removed, and leaves out 3 nets whose wires only
+    changed order (`runs/eco1.rst`). Sign-off does not list its nets, so its
+    rule is inferred from the counts.
   - Sign-off's SRAM power is about a third below what the counted accesses
     give, because its power analysis weights the SRAMs' enable states as
     independent; with the counted accesses a partition draws about 24.9 mW
