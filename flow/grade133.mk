@@ -124,7 +124,7 @@ G133_PART_LEF  = $(G133_PART_VIEW_DIR)/corr_part.lef
 G133_PART_LIBS = $(foreach corner,slow typ fast,$(G133_PART_VIEW_DIR)/corr_part_$(corner).lib)
 G133_PART_GDS  = $(G133_PART_VIEW_DIR)/corr_part.gds
 XCOR_133_ENV   = PART_LEF=$(G133_PART_LEF) PART_VIEWS=$(G133_PART_VIEW_DIR) SHIFT_SDC=$(XCOR_133_SHIFT_SDC) \
-                 $(XCOR_133_SPARES)
+                 $(XCOR_133_SPARES) SRAM_BUFFER_AT_TAP=1
 XCOR_133_PART  = $(G133_PART_LEF) $(G133_PART_LIBS) $(XCOR_133_SHIFT_SDC) $(XCOR_SHIFT_SDC)
 
 $(eval $(call grade_layout,$(G133_TOP),xcor,floorplan,floorplan,$(G133_TOP)/synth.v $(XCOR_133_PART),,$(XCOR_133_ENV)))
@@ -194,3 +194,36 @@ doc/xcor_133_layout.png: $(G133_TOP)/final.odb flow/xcor/image.tcl
 	    $(PICTURE) -exit -no_init -no_splash -threads $(THREADS) flow/xcor/image.tcl,$(G133_TOP)/readme-picture.log)
 
 .PHONY: xcor_133-synth xcor_133-place xcor_133-final xcor_133-views xcor_133-signoff
+
+# STARTING POINT
+# Release 1.1's sign-off layouts timed with the grade's constraints: the
+# partition and the top alone, and both flat. Failing endpoints are counted
+# by start and end register, with bit indexes dropped.
+G133_BASELINE      = $(BUILD)/grade133-baseline
+G133_RELEASE_PART  = $(BUILD)/signoff/corr_part
+G133_RELEASE_TOP   = $(BUILD)/signoff/xcor_eco1
+G133_TIME          = sta -no_init -no_splash -threads $(THREADS) -exit scripts/time_layout.tcl
+
+# $(1) name, $(2) corner, $(3) settings
+define g133_time
+	@env TIME_CORNER=$(2) TIME_OUT=$(G133_BASELINE)/$(1)-$(2).tsv $(3) $(G133_TIME) > $(G133_BASELINE)/$(1)-$(2).log 2>&1 || \
+	    { tail -n 20 $(G133_BASELINE)/$(1)-$(2).log; exit 1; }
+	@printf '%-5s %-5s %s\n' $(1) $(2) "$$(grep -E '^(worst slack|tns)' $(G133_BASELINE)/$(1)-$(2).log | tr '\n' ' ')"
+	@awk -F'\t' '$$1 == "setup" && $$2 < 0 { s = $$3; e = $$4; gsub(/\[[0-9]+\]/, "[]", s); gsub(/\[[0-9]+\]/, "[]", e); \
+	    print s " -> " e }' $(G133_BASELINE)/$(1)-$(2).tsv | sort | uniq -c | sort -rn | sed 's/^/    /'
+
+endef
+
+grade133-baseline: scripts/time_layout.tcl $(CORR_PART_133_SDC) $(XCOR_133_SDC)
+	@mkdir -p $(G133_BASELINE)
+	$(foreach corner,slow typ fast, \
+	    $(call g133_time,part,$(corner),TIME_TOP=corr_part TIME_SDC=$(CORR_PART_133_SDC) \
+	        TIME_NETLISTS=$(G133_RELEASE_PART)/layout/final.v TIME_SPEF=$(G133_RELEASE_PART)/parasitics/CORNER.spef) \
+	    $(call g133_time,top,$(corner),TIME_TOP=xcor TIME_SDC=$(XCOR_133_SDC) \
+	        TIME_NETLISTS=$(G133_RELEASE_TOP)/layout/final.v TIME_SPEF=$(G133_RELEASE_TOP)/parasitics/CORNER.spef \
+	        TIME_PART_LIB=$(XCOR_PART_VIEWS)/corr_part_CORNER.lib) \
+	    $(call g133_time,flat,$(corner),TIME_TOP=xcor TIME_SDC=$(XCOR_133_SDC) \
+	        TIME_NETLISTS="$(G133_RELEASE_TOP)/layout/final.v $(G133_RELEASE_PART)/layout/final.v" \
+	        TIME_SPEF=$(G133_RELEASE_TOP)/parasitics/CORNER.spef TIME_PART_SPEF=$(G133_RELEASE_PART)/parasitics/CORNER.spef))
+
+.PHONY: grade133-baseline

@@ -108,9 +108,17 @@ foreach entry $sram_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
+    # A buffer at the SRAM pin hangs its whole wire on the tapped net, which
+    # can be the trunk of the register tree, and delays every flop behind it.
+    # With SRAM_BUFFER_AT_TAP set, the buffer stands beside the tap's driver
+    # and drives the long wire itself.
     set best ""
     foreach candidate [lrange $candidates 0 11] {
         set source [lindex $candidate 2]
+        if {[info exists ::env(SRAM_BUFFER_AT_TAP)]} {
+            set box [[$source getFirstOutput] getBBox]
+            $buffer setLocation [$box xCenter] [$box yCenter]
+        }
         [$buffer findITerm A] connect $source
         estimate_parasitics -placement
         set arrival [rise_arrival [sta::db_to_sta_pin $iterm] func_slow $clock]
@@ -120,6 +128,12 @@ foreach entry $sram_pins {
     }
     lassign $best miss source arrival
     [$buffer findITerm A] connect $source
+    if {[info exists ::env(SRAM_BUFFER_AT_TAP)]} {
+        set box [[$source getFirstOutput] getBBox]
+        $buffer setLocation [$box xCenter] [$box yCenter]
+        estimate_parasitics -placement
+        set arrival [rise_arrival [sta::db_to_sta_pin $iterm] func_slow $clock]
+    }
     puts [format "cts: %s/%s at %.3f ns from %s, %.3f ns before its flops" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] $arrival [$source getName] [expr {[mean $flops] - $arrival}]]
     incr index
