@@ -23,7 +23,7 @@ export PDK_ROOT FLOW_HOME THREADS
 .DELETE_ON_ERROR:
 
 all: corr_part-views xcor-views xcor-pictures doc/xcor_layout.png doc/corr_part_layout.png xcor_eco1-views \
-     doc/xcor_eco1_layout.png
+     doc/xcor_eco1_layout.png corr_part_133-views xcor_133-views doc/xcor_133_layout.png
 
 # STAMPS
 # A stamp holds the digest of a stage's inputs and its command, and is
@@ -191,7 +191,8 @@ eco-selftest: $(BUILD)/corr_part/route.odb $(BUILD)/xcor/route.odb flow/lib/eco.
 # gave, with its log in $(CI_DIR)/STEP.log.
 CI_DIR      = $(BUILD)/ci
 CI_STEPS    = function-xcor function-corr_part function-xcor_eco1 bench-time bench-time-eco1 corr_part-place flow-checks-selftest equiv equiv-selftest \
-              early-corr_part early-xcor check-floorplan check-floorplan-selftest
+              early-corr_part early-xcor check-floorplan check-floorplan-selftest function-133 \
+              early-corr_part_133 early-xcor_133
 BENCH_LIMIT = 40
 
 # A run passes with exit 0, one of the given verdicts and no failed check.
@@ -247,6 +248,18 @@ ci-early-corr_part: $(BUILD)/corr_part/place.odb
 ci-early-xcor: $(BUILD)/xcor/place.odb
 	$(call signoff_step,signoff/xcor.toml,--early $(BUILD)/xcor/place.def,$(CI_DIR)/xcor.early,PARTIAL)
 
+# The 133 MHz grade runs release 1.1's bench on the same sources, so only its
+# lock and design files are checked here, and each level's placed layout.
+ci-function-133: xcor_eco1-src
+	$(call signoff_step,signoff/corr_part_133.toml,--only lock$(comma)design,$(CI_DIR)/corr_part_133,PARTIAL)
+	$(call signoff_step,signoff/xcor_133.toml,--only lock$(comma)design,$(CI_DIR)/xcor_133,PARTIAL)
+
+ci-early-corr_part_133: $(G133_PART)/place.odb
+	$(call signoff_step,signoff/corr_part_133.toml,--early $(G133_PART)/place.def,$(CI_DIR)/corr_part_133.early,PARTIAL)
+
+ci-early-xcor_133: $(G133_TOP)/place.odb
+	$(call signoff_step,signoff/xcor_133.toml,--early $(G133_TOP)/place.def,$(CI_DIR)/xcor_133.early,PARTIAL)
+
 test:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
@@ -267,13 +280,17 @@ test:
 # SIGN-OFF
 # Both levels of release 1.0 from whatever the build holds, the partition
 # first since the top's levels check reads its run, then release 1.1's ECO,
-# then the project's own checks on both releases.
+# then the 133 MHz grade's two levels, then the project's own checks on
+# every release.
 signoff:
 	$(MAKE) corr_part-signoff
 	$(MAKE) xcor-signoff
 	$(MAKE) xcor_eco1-signoff
+	$(MAKE) corr_part_133-signoff
+	$(MAKE) xcor_133-signoff
 	$(MAKE) checks
 	$(MAKE) checks-eco1
+	$(MAKE) checks-133
 
 # RECORD
 # runs/signoff.csv holds the figures that every later run's record check
@@ -283,6 +300,8 @@ record:
 	signoff run signoff/corr_part.toml --record --out $(BUILD)/signoff/corr_part
 	signoff run signoff/xcor.toml --record --out $(BUILD)/signoff/xcor
 	signoff run signoff/xcor_eco1.toml --record --out $(BUILD)/signoff/xcor_eco1
+	signoff run signoff/corr_part_133.toml --record --out $(BUILD)/signoff/corr_part_133
+	signoff run signoff/xcor_133.toml --record --out $(BUILD)/signoff/xcor_133
 
 clean:
-	rm -rf $(BUILD)/corr_part $(BUILD)/xcor $(BUILD)/xcor_eco1 $(BUILD)/ci
+	rm -rf $(BUILD)/corr_part $(BUILD)/xcor $(BUILD)/xcor_eco1 $(BUILD)/corr_part_133 $(BUILD)/xcor_133 $(BUILD)/ci
