@@ -567,3 +567,67 @@ In that check the 34 flops that drive the outputs lie within 0.05 ns of the
 mean of the top's ``core_clk`` registers, and sign-off times the port
 budgets above against the mean arrival and passes them. The Liberty views of
 release 1.1 give the new arcs at each corner.
+
+Release 1.2, 133 MHz grade
+--------------------------
+
+Release 1.2 runs release 1.1's function with ``core_clk`` at 7.5 ns
+(133.33 MHz). At most 600 cycles a frame then take 4.5 us, so the core keeps
+up with 222,000 frames/s where release 1.1 kept up with 200,000. Registers,
+result stream, ring and resets behave exactly as in release 1.1, and the
+sensor clocks and ring clock keep their periods. The grade is a new layout
+of both levels, ``xcor_133`` around four ``corr_part_133``, and takes release
+1.1's place in the chip:
+
+- The LEF footprint is release 1.1's: outline, notch, ports, pin shapes and
+  pin order are the same, and sign-off's frozen check holds the grade's final
+  top to release 1.1's on each of them. The chip's floorplan and the
+  serializer's pin order stay valid.
+- The grade has its own Liberty views for 7.5 ns, one a corner
+  (``build/xcor_133/views/xcor_slow.lib``, ``_typ``, ``_fast``), its own
+  netlist, SPEF and GDS, and its own func constraints, ``xcor_func.sdc`` with
+  ``core_clk`` at 7.5 ns and its bounds on resets and crossings at one such
+  period. The shift constraints are release 1.0's. The port budgets of the
+  result and ring ports are the specification's, as for release 1.1.
+- Both levels carry spare cells for a later metal-only change: clusters of 16
+  gates and a scan flop named ``spare_N_M``, with their tie cells
+  ``spare_N_tie_*`` (Cuttack-XCOR plan, Spare cells). The spare flops sit in
+  the scan chains, so the top's chains 0 to 3 hold 2,260 to 2,264 flops and
+  chain 4 holds 591.
+
+Figures that moved, release 1.1 from run release-1.1 and the grade from run
+grade133-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - ``core_clk`` period
+     - 8.333 ns
+     - 7.5 ns
+   * - mean ``core_clk`` arrival at the top's registers, slow / typical / fast
+     - 3.42 / 2.12 / 1.39 ns
+     - 3.08 / 1.96 / 1.32 ns
+   * - result port registers, arrival from the clock tree check, slow
+     - 3.50 to 3.52 ns
+     - 3.02 to 3.07 ns
+   * - setup slack, func, slow / hold slack, fast
+     - +1.640 / +0.069 ns
+     - +0.953 / +0.087 ns
+   * - flat setup slack, func, slow
+     - +0.595 ns
+     - +0.814 ns
+   * - power over the streaming interval
+     - 95.2 mW
+     - 93.4 mW
+   * - static IR drop, worst rail
+     - 0.077%
+     - 0.080%
+
+The result port's registers lie within 0.06 ns of the mean of the top's
+``core_clk`` registers, and sign-off times the port budgets against that
+mean. The clock now arrives about 0.34 ns earlier at slow than in release
+1.1, because the top's SRAM clock buffers no longer load the trunk of its
+tree (run record Release 1.2: 133 MHz grade of release 1.1, SRAM clock taps).

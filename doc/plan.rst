@@ -990,6 +990,210 @@ within 1.5 points, because the partition's core is sized at 54% of the
 synthesized cells with their scan flops and repair in placement adds about a
 point.
 
+133 MHz grade
+-------------
+
+Release 1.2 is a speed grade of release 1.1: the same function at both
+levels with ``core_clk`` at 7.5 ns (133.33 MHz, setup uncertainty 0.225 ns),
+in the place that release 1.1 takes in the chip. It is a new implementation
+(``corr_part_133``, ``xcor_133``) from release 1.1's sources, on release
+1.1's outline, ports, pins and pin order. Every other budget of this plan
+holds as for release 1.0.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Run grade133-baseline (``make grade133-baseline``) times release 1.1's
+sign-off layouts, func mode, with the grade's constraints. Only the slow
+corner fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout at 7.5 ns
+     - WNS, slow
+     - failing endpoints
+     - hold, fast
+   * - partition alone
+     - -0.213 ns
+     - 75
+     - +0.075 ns
+   * - top alone
+     - +0.661 ns
+     - 0
+     - +0.057 ns
+   * - flat
+     - -0.213 ns
+     - 300 (75 in each partition)
+     - +0.057 ns
+
+Each partition's 75 are the accumulators' add from ``product_q`` into
+``u_acc1.acc_q`` (42) and ``u_acc0.acc_q`` (28), four ``u_acc0`` feedback
+paths and one multiplier path into ``product_q``. With release 1.0's boundary
+budget of 5.0 ns outside, 11 more fail at ``drain_ready`` (-0.057 ns).
+
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets are derived again from the flat timing of
+release 1.1 at 7.5 ns. For each port, the top's share is the 5.0 ns budget
+plus the partition's own slack under it less the flat slack of the same
+path. The largest shares are 3.19 ns into ``drain_ready`` and 4.18 ns out of
+``drain_valid``, where the top's result registers take the drain word; the
+pair inputs take at most 1.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top's share, measured
+     - budget outside
+     - inside, at 7.5 ns
+   * - inputs (``pair_*``, ``ctl_*``, ``drain_ready``, ``scan_in``)
+     - up to 3.19 ns
+     - 4.0 ns
+     - 3.5 ns (release 1.0: 3.33 ns)
+   * - outputs (``ctl_busy``, ``drain_*``, ``scan_out``)
+     - up to 4.18 ns
+     - 5.0 ns
+     - 2.5 ns (release 1.0: 3.33 ns)
+
+Each side keeps at least 0.8 ns over what it was seen to use. The partition's
+inputs reach their flops through up to 2.56 ns of logic (``drain_ready`` to
+the drain's shift register), and its outputs leave flops within about 1 ns.
+
+Clock latency between levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat limits stay 5.1 ns of insertion and 0.7 ns of skew. The partition's
+share stays 2.5 ns and 0.25 ns, and the top balances its own flops to the
+partitions' flops as before. The top hangs each SRAM clock pin on a buffer
+beside the tapped tree net, so that the wire to a far SRAM does not load the
+trunk (run grade133-3). Built trees of the grade, func mode, from its final
+layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` (ns)
+     - slow
+     - typical
+     - fast
+   * - partition flops, from its pin
+     - 2.02 to 2.10
+     - 1.29 to 1.35
+     - 0.88 to 0.92
+   * - top, at the partition pins
+     - 1.05 to 1.12
+     - 0.68 to 0.72
+     - 0.46 to 0.49
+   * - top, its own flops
+     - 3.02 to 3.13
+     - 1.92 to 1.99
+     - 1.29 to 1.34
+   * - flat insertion (limit 5.1)
+     - 3.02 to 3.21
+     - 1.92 to 2.07
+     - 1.29 to 1.41
+   * - flat skew (limit 0.7)
+     - 0.19
+     - 0.15
+     - 0.12
+
+Spare cells
+~~~~~~~~~~~
+
+The grade is a new base layout, so both levels carry spare cells for a later
+metal-only change. The mix follows release 1.1's ECO, which added 175 gates
+and 8 flops to the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - in release 1.1's patch
+     - share
+     - in a spare cluster
+   * - AOI (a22oi, a21oi, a221oi)
+     - 54
+     - 31%
+     - 2 a22oi_1, 1 a21oi_1
+   * - NAND (nand2, nand3 and their b forms)
+     - 39
+     - 22%
+     - 3 nand2_1
+   * - inverters
+     - 27
+     - 15%
+     - 2 inv_1
+   * - NOR (nor2, nor3, nor4, nor2b)
+     - 22
+     - 13%
+     - 2 nor2_1
+   * - OAI (o21ai)
+     - 14
+     - 8%
+     - 2 o21ai_1
+   * - AND, OR, a21o (made of NAND or NOR and an inverter)
+     - 14
+     - 8%
+     -
+   * - XOR, XNOR
+     - 5
+     - 3%
+     - 1 xor2_1
+   * - buffers (added by the ECO's repair)
+     - 18
+     -
+     - 1 buf_1, 1 buf_2
+   * - MUX2
+     - 0
+     -
+     - 1 mux2_1
+   * - scan flops
+     - 8
+     -
+     - 1 sdfrbpq_1
+
+A cluster holds 16 gates and one scan flop in two rows, with five tie-low
+and one tie-high cells that tie every input (eight loads a tie at most, the
+Liberty's fanout limit). Clusters are dropped on a grid over the core after
+the first global placement; a grid point whose rows a macro or halo cuts moves
+by up to 0.3 of a step, or gets no cluster. Gates and ties are fixed and
+``dont_touch``. The spare flop takes ``core_clk`` before the tree is built (at
+the top, the ``core_clk`` mux's output), ``scan_en``, a reset tied high and a
+data input tied low, and joins the scan chains when they are stitched. A
+metal-only change that uses a spare flop keeps its chain as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid (um)
+     - clusters
+     - gates, flops
+     - area with ties
+     - reach, 95% of cells / all
+   * - ``corr_part_133``
+     - 285 x 146
+     - 20
+     - 320, 20
+     - 5,044 um2, 1.5% of the cell area
+     - 142 / 166 um
+   * - ``xcor_133``
+     - 275 x 331
+     - 18
+     - 288, 18
+     - 4,540 um2, 3.9% of the top's cell area
+     - 154 / 1,258 um
+
+The top's 288 gates and 18 flops are 1.6 and 2.2 times release 1.1's patch.
+Reach is the distance from a logic cell, at its global placement, to the
+nearest cluster. The top's far cells are repeaters in the partitions' west
+channels, where no cluster fits. The partition's spares take 0.40 points of
+its utilization, which is 55.4% after placement against the floorplan
+check's 54% within 1.5 points; a first grid of 30 clusters took it to 55.6%.
+
 Sizes and margins
 -----------------
 

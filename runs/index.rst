@@ -185,3 +185,57 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 0 / 0 / 0
      - 321,274 um2 / 113,240 um2 / 114,855 um2, 49.5% flat
      - eco1
+   * - grade133-baseline
+     - corr_part, xcor_eco1
+     - release 1.1's sign-off layouts timed with the 133 MHz grade's
+       constraints (func mode), not a build
+     - -0.213 / +0.661 (flat -0.213)
+     - -4.734 / 0 (flat -18.938)
+     - +0.075 / +0.057 fast
+     - 
+     - 
+     - 
+     - grade133
+   * - grade133-1
+     - corr_part_133, xcor_133
+     - both levels to GDS from the grade's netlists, part of sign-off
+     - +1.094 / +1.027
+     - 0
+     - +0.114 / +0.083 fast
+     - 
+     - 
+     - 55.6% placed (28 spare clusters)
+     - grade133
+   * - grade133-2
+     - corr_part_133, xcor_133
+     - smaller spare clusters; floorplan check missed on utilization and
+       lane tracks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 55.6% placed (30 spare clusters)
+     - grade133
+   * - grade133-3
+     - corr_part_133, xcor_133
+     - whole sign-off, record rows missing; own clock tree check missed on
+       flat skew (0.77 ns)
+     - +1.045 / +0.321
+     - 0
+     - +0.117 / +0.060 fast
+     - 
+     - 0 / 0
+     - 327,091 um2, 55.4% placed / 118,633 um2
+     - grade133
+   * - grade133-4
+     - corr_part_133, xcor_133
+     - SRAM clock buffers at their taps; sign-off with --record: SIGNOFF
+       PASS on both, every own check passing
+     - +1.045 / +0.953 (flat +0.814)
+     - 0
+     - +0.117 / +0.087 fast (flat +0.034)
+     - 1 gcell edge over its adjusted capacity, free tracks left / 0
+     - 0 / 0
+     - 327,091 um2, 55.4% placed / 117,718 um2, 49.6% flat
+     - grade133

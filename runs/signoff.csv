@@ -15,6 +15,22 @@ corr_part,setup_slack_ns,0.89674
 corr_part,synth_cells,18367
 corr_part,timed_endpoints,9693
 corr_part,wire_length_um,884579
+corr_part_133,bench_frame_cycles,541
+corr_part_133,bench_stream_end_ns,218747
+corr_part_133,bench_stream_start_ns,97220
+corr_part_133,cell_area_um2,327091
+corr_part_133,core_area_um2,1.24699e+06
+corr_part_133,die_area_um2,1.26345e+06
+corr_part_133,excepted_endpoints,154
+corr_part_133,exceptions,8
+corr_part_133,hold_slack_ns,0.117257
+corr_part_133,max_delays_ns,17.5
+corr_part_133,period_ns,7.5
+corr_part_133,power_mw,18.554
+corr_part_133,setup_slack_ns,1.04529
+corr_part_133,synth_cells,18089
+corr_part_133,timed_endpoints,9733
+corr_part_133,wire_length_um,931382
 xcor,bench_frame_cycles,540
 xcor,bench_stream_end_ns,219183
 xcor,bench_stream_start_ns,97199
@@ -31,6 +47,22 @@ xcor,setup_slack_ns,1.7051
 xcor,synth_cells,3592
 xcor,timed_endpoints,5296
 xcor,wire_length_um,700849
+xcor_133,bench_frame_cycles,541
+xcor_133,bench_stream_end_ns,218747
+xcor_133,bench_stream_start_ns,97220
+xcor_133,cell_area_um2,117718
+xcor_133,core_area_um2,7.36034e+06
+xcor_133,die_area_um2,7.47689e+06
+xcor_133,excepted_endpoints,1124
+xcor_133,exceptions,24
+xcor_133,hold_slack_ns,0.087319
+xcor_133,max_delays_ns,57.5
+xcor_133,period_ns,7.5
+xcor_133,power_mw,93.3646
+xcor_133,setup_slack_ns,0.952963
+xcor_133,synth_cells,3554
+xcor_133,timed_endpoints,5380
+xcor_133,wire_length_um,700079
 xcor_eco1,bench_frame_cycles,540
 xcor_eco1,bench_stream_end_ns,219183
 xcor_eco1,bench_stream_start_ns,97199

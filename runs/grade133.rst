@@ -1,0 +1,212 @@
+Release 1.2: 133 MHz grade of release 1.1
+==========================================
+
+Release 1.2 is release 1.1's function with ``core_clk`` at 7.5 ns (133.33
+MHz), built as two new levels, ``corr_part_133`` and ``xcor_133``, in the
+place that release 1.1 takes in the chip. At 600 cycles a frame the core
+then processes a frame in 4.5 us, 222,000 frames/s. The RTL, model and bench
+are release 1.1's, unchanged. The grade's budgets and spare plan are in
+Cuttack-XCOR plan, 133 MHz grade.
+
+Starting point
+--------------
+
+Run grade133-baseline (``make grade133-baseline``) timed release 1.1's
+sign-off layouts (``corr_part`` and ``xcor_eco1``) with the grade's func
+constraints at the three corners, the partition and the top alone and both
+flat (``scripts/time_layout.tcl``)::
+
+    part  slow  worst slack max -0.213 worst slack min 0.296 tns max -4.734
+             42 product_q[]$_DFF_P_/Q -> u_acc1.acc_q[]$_SDFF_PP0_/D
+             28 product_q[]$_DFF_P_/Q -> u_acc0.acc_q[]$_SDFF_PP0_/D
+              4 u_acc0.acc_q[]$_SDFF_PP0_/Q -> u_acc0.acc_q[]$_SDFF_PP0_/D
+              1 value_b_q[]$_DFFE_PP_/Q -> product_q[]$_DFF_P_/D
+    top   slow  worst slack max 0.661 worst slack min 0.185 tns max 0.000
+    flat  slow  worst slack max -0.213 worst slack min 0.185 tns max -18.938
+
+Typical and fast met everywhere (flat +2.144 and +2.814 ns setup, +0.057 ns
+hold at fast). All 300 flat failures lie inside the partitions, 75 in each,
+in three classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints per partition
+     - worst, slow
+   * - accumulate: ``product_q`` into ``u_acc1.acc_q`` and ``u_acc0.acc_q``,
+       the 40-bit add's carry chain
+     - 70
+     - -0.213 ns
+   * - accumulator feedback, ``u_acc0.acc_q`` to itself
+     - 4
+     - -0.088 ns
+   * - multiplier, ``value_b_q`` into ``product_q``
+     - 1
+     - -0.016 ns
+   * - partition input ``drain_ready`` under release 1.0's 5.0 ns budget
+       (partition alone only)
+     - 11
+     - -0.057 ns
+
+The flat worst path is ``product_q[127]`` to ``u_acc1.acc_q[319]`` in every
+partition (reported in ``u_part0``), the path that release 1.1 had at
++0.595 ns in ``u_part1``.
+
+Fixes
+-----
+
+- **Synthesis for 7.5 ns.** The grade's netlists are synthesized against the
+  grade's constraints at high effort (``SYNTH_GRADE_OPTIONS`` in
+  ``tools/flow.mk``), which builds the accumulators' adds faster. The
+  partition came to 18,089 cells against release 1.0's 18,367, and its
+  worst path moved from -0.213 ns on release 1.1's layout to +1.045 ns at
+  sign-off. The three partition classes closed with it.
+- **Boundary budgets.** The partition's inputs give the top 4.0 ns and its
+  outputs 5.0 ns, from the top's share measured on release 1.1's flat timing
+  (plan, Partition boundary). ``drain_ready`` meets with the rest.
+- **Spare cells.** 20 clusters in the partition and 18 in the top (plan,
+  Spare cells).
+- **SRAM clock taps at the top.** See below.
+
+No RTL change was needed, and no path is left open.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - corr_part_133
+     - xcor_133
+   * - grade133-1
+     - both levels from the grade's netlists and constraints, spare
+       clusters of 20 gates on a 244 x 122 um grid in the partition
+     - 28 clusters, 55.6% placed; sign-off timing +1.094 / +0.114 ns
+     - sign-off timing +1.027 / +0.083 ns
+   * - grade133-2
+     - clusters of 16 gates
+     - 30 clusters, 55.6% placed, over the floorplan check's 55.5%
+     - floorplan check: 140 nets on 121 usable tracks in the lane
+   * - grade133-3
+     - partition grid 285 x 146 um
+     - 20 clusters, 55.4% placed; SIGNOFF FAIL on record alone (no row yet),
+       +1.045 / +0.117 ns
+     - +0.321 / +0.060 ns; flat ``core_clk`` skew 0.77 ns against 0.7
+   * - grade133-4
+     - SRAM clock buffers at their taps (top)
+     - as run grade133-3; SIGNOFF PASS with ``--record``
+     - SIGNOFF PASS with ``--record``, +0.953 / +0.087 ns, flat skew 0.19 ns
+
+Slack is setup at slow / hold at fast, from sign-off. Runs grade133-1 and
+grade133-2 ran part of sign-off (timing, frozen, structure, equivalence) on
+the first layouts; run grade133-2's floorplan misses are from the floorplan
+check. Only run grade133-4's layouts were kept.
+
+SRAM clock taps
+~~~~~~~~~~~~~~~
+
+In run grade133-3 the own clock tree check missed on the flat ``core_clk``
+skew::
+
+    core_clk func slow MISS insertion 3.04 to 3.80 ns ... skew 0.77 ns (limit 0.7 ns)
+
+The top's own flops arrived at 3.67 to 3.80 ns and the partitions' flops at
+3.04 to 3.19 ns. Probing the tree step showed the cause: right after the
+tree was built, the top's flops had a mean of 3.29 ns and the partitions'
+flops 3.28 ns (placement estimates), and each SRAM clock buffer then moved
+the top's flops later, by 0.34, 0.19 and 0.24 ns, to 4.05 ns. The step places
+each SRAM clock pin's buffer at the pin and feeds it from the tree net with
+the best arrival, and for ``u_buf_a`` ``B_CLK`` and ``u_map`` that was the
+trunk of the ``core_clk`` tree (``clknet_9_0_0__0218_``, driven by a
+``sg13g2_buf_2``). The wire to the far SRAM then loaded the trunk that every
+top flop hangs on. Release 1.0's top has the same step and reaches 0.42 ns
+of flat skew.
+
+With ``SRAM_BUFFER_AT_TAP`` set, the grade places the buffer beside the
+tap's driver, so that the buffer drives the long wire. The SRAM pins keep
+their lead (1.09 to 1.15 ns before the flops at the tree step), the top's
+flops stay at a mean of 3.33 ns after the SRAM buffers, and the final layout
+reads 3.02 to 3.13 ns for the top's flops and 3.07 to 3.22 ns for the
+partitions' (skew 0.19 ns). The top's own timing in the flow went from
++0.128 to +0.884 ns, and hold repair at the tree step added 3,863 um2 where
+it had added 4,449.
+
+Results
+-------
+
+The figures come from run grade133-4 (sign-off with ``--record``, then
+``make checks-133``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corr_part_133
+     - xcor_133
+   * - sign-off
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+   * - setup, func slow
+     - +1.045 ns
+     - +0.953 ns; flat +0.814 ns
+   * - hold, fast
+     - +0.117 ns
+     - +0.087 ns; flat +0.071 ns func, +0.034 ns shift
+   * - frozen: ports, pins, pin order, outline
+     - kept (release 1.0's partition)
+     - kept (release 1.1's top)
+   * - cells at synthesis / placed
+     - 18,089 / 21,522
+     - 3,554 / 6,900
+   * - hold-fixing cells
+     - 0.1% (31 cells)
+     - 4.2% (351 cells)
+   * - utilization
+     - 55.4% placed, 56.1% routed
+     - 49.6% flat over the L
+   * - ``core_clk`` flat insertion, skew
+     - 2.02 to 2.10 ns inside, 0.08 ns
+     - 3.02 to 3.21 ns, 0.19 ns
+   * - power over the streaming interval
+     - 18.6 mW
+     - 93.4 mW with the four partitions
+   * - static IR drop, worst rail
+     - 0.075%
+     - 0.080%
+   * - ``bench_frame_cycles``
+     - 541
+     - 541
+   * - mutants caught, all / control
+     - 29 of 30 / 16 of 20
+     - 28 of 30 / 18 of 20
+
+Power is the workload run with ``+period_ns=7.5``, which sign-off adds from
+the grade's design file. The sensors stream at the same 200,000 frames/s as
+for release 1.1, so the core idles more of each frame, and the figures stay
+near release 1.1's (19.0 and 95.2 mW).
+
+The own checks on the grade's layouts (``make checks-133``) passed: scan
+shift through the 4 partition chains (565 to 566 flops, spare flops
+included) and the top's 8, reset, clock trees at every corner and mode,
+flat timing at 7.5 ns in both modes at three corners, TopMetal2 spacing,
+hand-off views (162 comparisons), abstract and floorplan.
+
+Open points and weaknesses
+--------------------------
+
+- The partition's utilization is 55.4% after placement against the floorplan
+  check's ceiling of 55.5%, and the spares take 0.40 points of it. A larger
+  spare set would need the check's bound or the outline to move, and the
+  outline is the released one.
+- The grade's partition abstract closes Metal2 and Metal4 over more of the
+  east end than release 1.0's, so the lane beside the notch has 157 usable
+  tracks for 142 nets where release 1.0 had 277 for 151. The floorplan check
+  passes; we did not trace which wires of the partition's east end cause it.
+- The top's spare reach is 154 um for 95% of its logic cells but 1,258 um for
+  repeaters in the partitions' west channels, where no cluster fits.
+- The baseline times func mode only; shift runs on the 50 ns ``scan_clk`` and
+  does not depend on ``core_clk``'s period.
+- The partition's DRC leaves out the kit's extra rules, as for release 1.0.

@@ -13,13 +13,18 @@ byte-wide register ring. The partition `corr_part` is hardened once and placed
 four times in the L-shaped top `xcor`; the design holds 19 SRAM macros.
 Release 1.1 adds an 8-bit run number, read in STATUS and in the result
 header, as a functional ECO of the top on release 1.0's routed layout.
+Release 1.2 is a 133 MHz speed grade of release 1.1: the same function with
+`core_clk` at 7.5 ns, laid out anew at both levels (`corr_part_133`,
+`xcor_133`) on release 1.1's footprint, with spare cells for metal-only
+changes.
 
-![Layout of the top, release 1.1](doc/xcor_eco1_layout.png)
+![Layout of the top, release 1.2](doc/xcor_133_layout.png)
 
 ## Releases
 
 | release | commit | content | sign-off configuration, build folder |
 |---|---|---|---|
+| 1.2 | `RELEASE_1_2` | 133 MHz grade of release 1.1: `core_clk` at 7.5 ns, both levels laid out anew on release 1.1's outline, pins and pin order, spare cells at both levels, no RTL change | `signoff/corr_part_133.toml`, `signoff/xcor_133.toml`, `build/corr_part_133/`, `build/xcor_133/` |
 | 1.1 | `71da7e2` | run number in STATUS bits 23:16 and header word 1 bits 31:24, ID `0x5843_02LL`; an all-layer functional ECO of the top (release 1.0 has no spare cells), the partition unchanged | `signoff/xcor_eco1.toml`, `build/xcor_eco1/` |
 | 1.0 | `dbcdf46` | first release | `signoff/corr_part.toml`, `signoff/xcor.toml`, `build/corr_part/`, `build/xcor/` |
 
@@ -28,35 +33,39 @@ Release 1.0 stays buildable from this repository: `rtl/`, `tb/`,
 exactly (the top's and the partition's final DEF repeat byte for byte).
 Release 1.1's RTL and bench changes are the patches in `eco/`, which make
 applies to a copy under `build/xcor_eco1/src`; the ECO stage
-(`flow/xcor/eco1.tcl`) starts from release 1.0's final top.
+(`flow/xcor/eco1.tcl`) starts from release 1.0's final top. Release 1.2
+synthesizes release 1.0's partition RTL and release 1.1's patched top for
+7.5 ns and runs release 1.0's stage scripts on them through
+`flow/grade133.mk`, with the grade's constraints (`constraints/*_133_*.sdc`),
+the released footprint and spare cells; its record is `runs/grade133.rst`.
 
 ## Targets and results
 
-Figures come from the release run: `make signoff` from a clean checkout of
-commit `71da7e2` (release 1.1) into an empty build folder, which built
-release 1.0 at both levels and then the ECO, followed by `signoff run
---release` on all three configurations (record `runs/eco1.rst`). The top's
-figures are release 1.1's, from the ECO layout. Timing is at the slow corner
-(1.08 V, 125 C) with 5% derates and the specification's uncertainty unless
-stated; "flat" figures come from the project's own check across the
-hierarchy.
+Figures of releases 1.0 and 1.1 come from their release run: `make signoff`
+from a clean checkout of commit `71da7e2` (release 1.1) into an empty build
+folder, which built release 1.0 at both levels and then the ECO, followed by
+`signoff run --release` on all three configurations (record
+`runs/eco1.rst`). The grade's figures come from RUN_1_2 (record
+`runs/grade133.rst`). Timing is at the slow corner (1.08 V, 125 C) with 5%
+derates and the specification's uncertainty unless stated; "flat" figures
+come from the project's own check across the hierarchy.
 
-| target | limit | corr_part | xcor, release 1.1 |
-|---|---|---|---|
-| core_clk period, setup | 8.333 ns | +0.897 ns | +1.640 ns; flat +0.595 ns |
-| hold, both modes, slow/typical/fast | >= 0 | +0.135 ns (fast) | +0.069 ns; flat +0.050 ns (fast) |
-| hold-fixing cells | < 10% of cell area | 0.03% (13 cells) | 4.2% (403 cells) |
-| frame processing (bench_frame_cycles) | <= 600 cycles | 540 | 540 |
-| outline (die_area_um2) | <= 1,303,000 / 7,590,000 um2 | 1,263,448 um2 | 7,476,888 um2 (L's box) |
-| utilization | 54% / 50% flat | 55.0% placed, 55.7% routed | 49.5% flat over the L, final |
-| partition channels | <= 20 um | | 19.74, 4.20 and 4.20 um |
-| core_clk insertion, skew (flat) | 5.1 ns, 0.7 ns | 2.04 to 2.09 ns inside, 0.05 ns | 3.19 to 3.63 ns, 0.43 ns |
-| sa_clk / sb_clk insertion, skew | 2.7 ns, 0.5 ns | | 2.54 to 2.62 / 1.58 to 1.61 ns, 0.07 / 0.03 ns |
-| ring_clk skew | 0.8 ns | | 0.07 ns |
-| static IR drop, worst rail | 1.5% a level | 0.064% | 0.077% |
-| TopMetal2 wide-line spacing | 5 um over 50 um | no TopMetal2 | no line over 5 um wide |
-| DRC, LVS | clean | clean (main rules) | clean (main and extra rules) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (xcor_eco1; release 1.0's xcor passes too) |
+| target | limit | corr_part | xcor, release 1.1 | release 1.2: corr_part_133 / xcor_133 |
+|---|---|---|---|---|
+| core_clk period, setup | 8.333 ns (grade 7.5 ns) | +0.897 ns | +1.640 ns; flat +0.595 ns | +1.045 / +0.953 ns; flat +0.814 ns |
+| hold, both modes, slow/typical/fast | >= 0 | +0.135 ns (fast) | +0.069 ns; flat +0.050 ns (fast) | +0.117 / +0.087 ns (fast); flat +0.034 ns (shift, fast) |
+| hold-fixing cells | < 10% of cell area | 0.03% (13 cells) | 4.2% (403 cells) | 0.1% (31 cells) / 4.2% (351 cells) |
+| frame processing (bench_frame_cycles) | <= 600 cycles | 540 | 540 | 541, at 7.5 ns |
+| outline (die_area_um2) | <= 1,303,000 / 7,590,000 um2 | 1,263,448 um2 | 7,476,888 um2 (L's box) | the same, kept from the releases |
+| utilization | 54% / 50% flat | 55.0% placed, 55.7% routed | 49.5% flat over the L, final | 55.4% placed, 56.1% routed / 49.6% flat, placed |
+| partition channels | <= 20 um | | 19.74, 4.20 and 4.20 um | the same |
+| core_clk insertion, skew (flat) | 5.1 ns, 0.7 ns | 2.04 to 2.09 ns inside, 0.05 ns | 3.19 to 3.63 ns, 0.43 ns | 2.02 to 2.10 ns inside, 0.08 ns / 3.02 to 3.21 ns, 0.19 ns |
+| sa_clk / sb_clk insertion, skew | 2.7 ns, 0.5 ns | | 2.54 to 2.62 / 1.58 to 1.61 ns, 0.07 / 0.03 ns | 1.86 to 1.90 / 1.29 to 1.33 ns, 0.04 / 0.04 ns |
+| ring_clk skew | 0.8 ns | | 0.07 ns | 0.04 ns |
+| static IR drop, worst rail | 1.5% a level | 0.064% | 0.077% | 0.075% / 0.080% |
+| TopMetal2 wide-line spacing | 5 um over 50 um | no TopMetal2 | no line over 5 um wide | no TopMetal2 / no line over 5 um wide |
+| DRC, LVS | clean | clean (main rules) | clean (main and extra rules) | clean (main rules) / clean (main and extra rules) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (xcor_eco1; release 1.0's xcor passes too) | SIGNOFF PASS / SIGNOFF PASS |
 
 The ECO's own targets, goals of `signoff/xcor_eco1.toml` set from the
 patch's synthesis:
@@ -80,6 +89,16 @@ Cells and power, from the same runs:
 | mutants caught, all / control | 29 of 30 / 16 of 20 | 28 of 30 / 18 of 20 |
 | coverage, lines / branches | 100% / 98.4% | 100% / 99.0% |
 
+The grade, from the same run as its targets:
+
+| figure | corr_part_133 | xcor_133 |
+|---|---|---|
+| cells at synthesis | 18,089 | 3,554 own cells |
+| cells after routing | 21,522 | 6,900 own cells |
+| spare cells (gates, flops, ties) | 460 (320, 20, 120), 5,044 um2 | 414 (288, 18, 108), 4,540 um2 |
+| power over the streaming interval | 18.6 mW | 93.4 mW with the four partitions |
+| frozen: ports, pins, pin order, outline | kept (release 1.0's partition) | kept (release 1.1's top) |
+
 Cells at synthesis count every cell of the synthesized netlist (sign-off's
 `synth_cells`). Sign-off's size check counts logic cells, buffers and ties
 aside: the partition's 18,367 cells hold 859 buffers and 2 tie cells, which
@@ -97,6 +116,18 @@ nothing is padded or cut. The `cells` figure of the locked limits (36,000 and
 
 ## Status
 
+- Release 1.2 is commit `RELEASE_1_2`. From a clean checkout of it, `make
+  signoff` rebuilt releases 1.0 and 1.1 and the grade, and ran the sign-off
+  command on all five configurations: corr_part, xcor, xcor_eco1,
+  corr_part_133 and xcor_133 each ended SIGNOFF PASS with its record
+  compared. corr_part_133 and xcor_133 keep the released ports, pins, pin
+  order and outline ([frozen]). The own checks passed on every release's
+  layouts, the grade's included (scan shift through every chain with the
+  spare flops, reset, clock trees at every corner and mode, flat timing at
+  7.5 ns in both modes at three corners, TopMetal2 spacing, floorplan,
+  hand-off views, abstract). `signoff run --release` passed on corr_part_133
+  and xcor_133. `signoff/pending` is empty, and no target of the grade is
+  open.
 - Release 1.1 is commit `71da7e2`. From a clean checkout of it, `make
   signoff` rebuilt release 1.0 at both levels and the ECO, and ran the
   sign-off command on corr_part, xcor and xcor_eco1: all three ended SIGNOFF
@@ -115,7 +146,16 @@ nothing is padded or cut. The `cells` figure of the locked limits (36,000 and
 - Open and known weaknesses:
   - The partition's DRC leaves out the kit's extra rules, as the sign-off
     command does for a release of a block over 10,000 cells; the top runs
-    them and passes.
+    them and passes. This holds for corr_part_133 too.
+  - The grade's partition is 55.4% full after placement against the
+    floorplan check's ceiling of 55.5%, with its spares taking 0.40 points,
+    so a larger spare set would not fit the released outline at that bound.
+  - The grade's partition abstract closes more of Metal2 and Metal4 at the
+    east end than release 1.0's, which leaves 157 usable tracks for 142 nets
+    in the lane beside the notch (release 1.0: 277 for 151). The cause was
+    not traced.
+  - The top's spares reach 95% of its logic cells within 154 um, but not the
+    repeaters in the partitions' west channels, where no cluster fits.
   - Nine mutant survivors stay from release 1.0 (`runs/mutants.rst`). The
     mutant check runs the listed bench runs only, so a mutant in the run
     number's upper bits would be caught only by the wrap run; none was drawn.
@@ -154,22 +194,32 @@ project's sign-off), the synthesis, layout, simulation and equivalence tools
 named in `tools/README.rst`, OpenROAD and KLayout, Verilator, and the IHP
 SG13G2 kit in `$PDK_ROOT`.
 
-    make test            # landing checks: function sign-off of both releases,
-                         # flow to placement, equivalence, early sign-off,
-                         # floorplan check
-    make                 # release 1.0 at both levels and release 1.1 to GDS,
-                         # every hand-off view, pictures
-    make signoff         # whole sign-off of corr_part, xcor and xcor_eco1,
-                         # and the own checks on both releases
-    make record          # whole runs that write runs/signoff.csv anew
-    make xcor_eco1-wrap  # release 1.1's run number wrap, 257 runs
+    make test               # landing checks: function sign-off of every release,
+                            # flow to placement, equivalence, early sign-off,
+                            # floorplan check
+    make                    # releases 1.0, 1.1 and 1.2 to GDS, every hand-off
+                            # view, pictures
+    make signoff            # whole sign-off of corr_part, xcor, xcor_eco1,
+                            # corr_part_133 and xcor_133, and the own checks on
+                            # every release
+    make record             # whole runs that write runs/signoff.csv anew
+    make xcor_eco1-wrap     # release 1.1's run number wrap, 257 runs
+    make grade133-baseline  # release 1.1's layouts timed at 7.5 ns
 
 `make test` is what CI runs (`.ci/run`); it ends with one `N passed, M
-failed` line. It runs the lock, design, bench and coverage checks of both
-releases and the mutants of release 1.0. Release 1.1's mutants took 513 s
-with its other checks and brought CI to 22 minutes, over its 20-minute aim,
-so they run only in `make signoff`. Build results go to `build/`, which is
-never committed.
+failed` line. It runs the lock, design, bench and coverage checks of
+releases 1.0 and 1.1 and the mutants of release 1.0, the grade's lock and
+design checks, and the early sign-off of each level of releases 1.0 and 1.2
+on its placed layout. The grade's bench is release 1.1's on the same
+sources, so it is not run twice. Release 1.1's mutants took 513 s with its
+other checks and brought CI to 22 minutes, over its 20-minute aim, so they
+run only in `make signoff`. Build results go to `build/`, which is never
+committed.
+
+Release 1.2 is built by `make xcor_133-final` (both levels, from the
+partition's synthesis to the top's GDS, into `build/corr_part_133/` and
+`build/xcor_133/`), `make xcor_133-views`, `make corr_part_133-signoff`,
+`make xcor_133-signoff` and `make checks-133`.
 
 Release 1.1 is built by `make xcor_eco1-final` (patched copy, its
 synthesis, the functional patch and the ECO stage into `build/xcor_eco1/`),
@@ -187,7 +237,11 @@ that nothing needed a change.
 `build/xcor_eco1/views/` from the ECO's final layout, and `make
 corr_part-views` and `make xcor-views` write release 1.0's views of each level
 into `build/corr_part/views/` and `build/xcor/views/`. Release 1.1 changes no
-port, pin or pin order, and its partition views are release 1.0's.
+port, pin or pin order, and its partition views are release 1.0's. `make
+xcor_133-views` writes release 1.2's views into `build/xcor_133/views/`,
+with the same names, its Liberty at 7.5 ns and its func constraints with
+`core_clk` at 7.5 ns; its partition's views are in
+`build/corr_part_133/views/`.
 
 | view | file | corner and extraction |
 |---|---|---|
@@ -203,9 +257,10 @@ abstract LEF (pins 2 um long, wide obstructions grown by the kit's wide-line
 spacing), its GDS and one Liberty view a corner (slow, typical, fast), each
 written in a session of its own on the platform's nominal extraction.
 
-`make check-views` (`check-views-eco1` for release 1.1) reads the views back
-and compares ports, pins, arcs and nets with the routed layout; `make
-check-abstract` (`check-abstract-eco1`) reads the LEF into an empty database
+`make check-views` (`check-views-eco1` for release 1.1, `check-views-133`
+for release 1.2) reads the views back and compares ports, pins, arcs and nets
+with the routed layout; `make check-abstract` (`check-abstract-eco1`,
+`check-abstract-133`) reads the LEF into an empty database
 and confirms the L and the free notch. The kit's SRAM fast views are
 at -55 C, so fast-corner figures through a macro are estimates. Integration
 details (pin order, clock arrival at the result port, budgets, resets, scan)
@@ -218,9 +273,9 @@ are in `doc/integration.rst`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model and self-checking testbench |
 | `eco/` | release 1.1's RTL, model and bench patches, and its wrap run |
-| `constraints/` | SDC by level and mode, and the flow's variants |
-| `flow/` | Tcl stage scripts per level, shared procedures in `flow/lib/` |
-| `scripts/` | the project's own checks |
+| `constraints/` | SDC by level and mode, the flow's variants, and the 133 MHz grade's (`*_133_*`) |
+| `flow/` | Tcl stage scripts per level, shared procedures in `flow/lib/`, the grade's make rules in `flow/grade133.mk` |
+| `scripts/` | the project's own checks, and the timing and net comparisons that the records use |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, integration notes, layout pictures |
 | `runs/` | run table and records |
