@@ -1171,23 +1171,28 @@ metal-only change that uses a spare flop keeps its chain as it is.
    * - level
      - grid (um)
      - clusters
-     - gates, flops
+     - gates, flops, ties
+     - share of placed cells
      - area with ties
      - reach, 95% of cells / all
    * - ``corr_part_133``
      - 285 x 146
      - 20
-     - 320, 20
+     - 320, 20, 120
+     - 460 of 21,522 (2.1%)
      - 5,044 um2, 1.5% of the cell area
      - 142 / 166 um
    * - ``xcor_133``
      - 275 x 331
      - 18
-     - 288, 18
+     - 288, 18, 108
+     - 414 of 6,900 (6.0%)
      - 4,540 um2, 3.9% of the top's cell area
      - 154 / 1,258 um
 
-The top's 288 gates and 18 flops are 1.6 and 2.2 times release 1.1's patch.
+The grid pitches of ``flow/grade133.mk`` (260 x 130 um in the partition,
+250 x 300 um at the top) are stretched to whole steps over each core. The
+top's 288 gates and 18 flops are 1.6 and 2.2 times release 1.1's patch.
 Reach is the distance from a logic cell, at its global placement, to the
 nearest cluster. The top's far cells are repeaters in the partitions' west
 channels, where no cluster fits. The partition's spares take 0.40 points of
