@@ -904,6 +904,13 @@ A partition has 2,243 flops at synthesis, stitched into chains of 560, 561,
 2,240 and 2,244 flops long, 112 us a load at 20 MHz. The top's own 970 flops
 make chains 4 to 7 of 565, 128, 128 and 149 flops.
 
+In the 133 MHz grade the spare flops are scan flops and join the chains like
+any other flop of their clock: the partition's 20 spread over its four chains
+(565 to 566 flops, run grade133-4), and the top's 18 ``core_clk`` spares sit in
+chain 4 (591 flops). A metal-only change that takes a spare flop therefore
+leaves every chain as it is, and the scan shift check flushes the spares
+with the rest.
+
 Power grid and IR drop
 ----------------------
 
