@@ -209,8 +209,10 @@ design checks, and the early sign-off of each level of releases 1.0 and 1.2
 on its placed layout. The grade's bench is release 1.1's on the same
 sources, so it is not run twice. Release 1.1's mutants took 513 s with its
 other checks and brought CI to 22 minutes, over its 20-minute aim, so they
-run only in `make signoff`. Build results go to `build/`, which is never
-committed.
+run only in `make signoff`. With the grade's steps, `.ci/run` passed its 16
+steps in 18.2 minutes from a clean clone of commit `a5959ee` with an empty
+HOME, while the release run of release 1.2 ran beside it; the grade's three
+steps took 80 s. Build results go to `build/`, which is never committed.
 
 Release 1.2 is built by `make xcor_133-final` (both levels, from the
 partition's synthesis to the top's GDS, into `build/corr_part_133/` and
