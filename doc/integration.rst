@@ -596,7 +596,7 @@ of both levels, ``xcor_133`` around four ``corr_part_133``, and takes release
   chain 4 holds 591.
 
 Figures that moved, release 1.1 from run release-1.1 and the grade from run
-grade133-4:
+release-1.2 (commit ``a5959ee``):
 
 .. list-table::
    :header-rows: 1

@@ -137,8 +137,27 @@ it had added 4,449.
 Results
 -------
 
-The figures come from run grade133-4 (sign-off with ``--record``, then
-``make checks-133``):
+Run release-1.2 was ``make signoff`` from a clean checkout of commit
+``a5959ee`` into an empty build folder (40 minutes), then ``signoff run
+--release`` on both grade configurations. It rebuilt releases 1.0 and 1.1 to
+their released final DEFs and the grade to the final DEFs of run
+grade133-4, byte for byte::
+
+    SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xcor: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS xcor_eco1: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS corr_part_133: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS xcor_133: 32 passed; not applicable: rebuilt, faults
+    release 1.1 checks: all 8 passed
+    release 1.2 checks: all 8 passed
+
+and with ``--release``::
+
+    PASS  frozen       4 of 4 items passed, 70 s
+    SIGNOFF PASS corr_part_133: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS xcor_133: 32 passed; not applicable: rebuilt, faults
+
+The figures below are run release-1.2's; run grade133-4 gave the same:
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +166,8 @@ The figures come from run grade133-4 (sign-off with ``--record``, then
      - corr_part_133
      - xcor_133
    * - sign-off
-     - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 32 passed
    * - setup, func slow
      - +1.045 ns
      - +0.953 ns; flat +0.814 ns

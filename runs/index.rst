@@ -239,3 +239,15 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 0 / 0
      - 327,091 um2, 55.4% placed / 117,718 um2, 49.6% flat
      - grade133
+   * - release-1.2
+     - corr_part, xcor, xcor_eco1, corr_part_133, xcor_133
+     - make signoff from a clean checkout of a5959ee, then signoff run
+       --release on the grade: SIGNOFF PASS on all five, every own check
+       passing on every release
+     - +1.045 / +0.953 (flat +0.814) at 7.5 ns
+     - 0
+     - +0.117 / +0.087 fast (flat +0.034)
+     - 1 gcell edge over its adjusted capacity, free tracks left / 0
+     - 0 / 0
+     - 327,091 um2, 55.4% placed / 117,718 um2, 49.6% flat
+     - grade133

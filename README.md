@@ -24,7 +24,7 @@ changes.
 
 | release | commit | content | sign-off configuration, build folder |
 |---|---|---|---|
-| 1.2 | release run pending | 133 MHz grade of release 1.1: `core_clk` at 7.5 ns, both levels laid out anew on release 1.1's outline, pins and pin order, spare cells at both levels, no RTL change | `signoff/corr_part_133.toml`, `signoff/xcor_133.toml`, `build/corr_part_133/`, `build/xcor_133/` |
+| 1.2 | `a5959ee` | 133 MHz grade of release 1.1: `core_clk` at 7.5 ns, both levels laid out anew on release 1.1's outline, pins and pin order, spare cells at both levels, no RTL change | `signoff/corr_part_133.toml`, `signoff/xcor_133.toml`, `build/corr_part_133/`, `build/xcor_133/` |
 | 1.1 | `71da7e2` | run number in STATUS bits 23:16 and header word 1 bits 31:24, ID `0x5843_02LL`; an all-layer functional ECO of the top (release 1.0 has no spare cells), the partition unchanged | `signoff/xcor_eco1.toml`, `build/xcor_eco1/` |
 | 1.0 | `dbcdf46` | first release | `signoff/corr_part.toml`, `signoff/xcor.toml`, `build/corr_part/`, `build/xcor/` |
 
@@ -45,8 +45,10 @@ Figures of releases 1.0 and 1.1 come from their release run: `make signoff`
 from a clean checkout of commit `71da7e2` (release 1.1) into an empty build
 folder, which built release 1.0 at both levels and then the ECO, followed by
 `signoff run --release` on all three configurations (record
-`runs/eco1.rst`). The grade's figures come from run grade133-4 (record
-`runs/grade133.rst`), a build of the same sources in the working folder. Timing is at the slow corner (1.08 V, 125 C) with 5%
+`runs/eco1.rst`). The grade's figures come from run release-1.2: `make signoff` from a clean
+checkout of commit `a5959ee` (release 1.2) into an empty build folder, which
+built and signed off all five configurations, followed by `signoff run
+--release` on corr_part_133 and xcor_133 (record `runs/grade133.rst`). Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates and the specification's uncertainty unless stated; "flat" figures
 come from the project's own check across the hierarchy.
 
@@ -116,14 +118,19 @@ nothing is padded or cut. The `cells` figure of the locked limits (36,000 and
 
 ## Status
 
-- Release 1.2 awaits its release run from a clean checkout. In run
-  grade133-4, sign-off ended SIGNOFF PASS on corr_part_133 and xcor_133,
-  both keeping the released ports, pins, pin order and outline ([frozen]),
-  and the own checks passed on the grade's layouts (scan shift through every
-  chain with the spare flops, reset, clock trees at every corner and mode,
-  flat timing at 7.5 ns in both modes at three corners, TopMetal2 spacing,
-  floorplan, hand-off views, abstract). `signoff/pending` is empty, and no
-  target of the grade is open.
+- Release 1.2 is commit `a5959ee`. From a clean checkout of it, `make
+  signoff` (40 minutes) rebuilt releases 1.0 and 1.1 and the grade, and ran
+  the sign-off command on all five configurations: corr_part, xcor,
+  xcor_eco1, corr_part_133 and xcor_133 each ended SIGNOFF PASS with its
+  record compared. corr_part_133 and xcor_133 keep the released ports, pins,
+  pin order and outline ([frozen]), and their final DEFs are byte for byte
+  those of run grade133-4; releases 1.0 and 1.1 rebuilt to their released
+  final DEFs. The own checks passed on every release's layouts, the grade's
+  included (scan shift through every chain with the spare flops, reset,
+  clock trees at every corner and mode, flat timing at 7.5 ns in both modes
+  at three corners, TopMetal2 spacing, floorplan, hand-off views, abstract).
+  `signoff run --release` passed on corr_part_133 and xcor_133.
+  `signoff/pending` is empty, and no target of the grade is open.
 - Release 1.1 is commit `71da7e2`. From a clean checkout of it, `make
   signoff` rebuilt release 1.0 at both levels and the ECO, and ran the
   sign-off command on corr_part, xcor and xcor_eco1: all three ended SIGNOFF
@@ -211,7 +218,7 @@ sources, so it is not run twice. Release 1.1's mutants took 513 s with its
 other checks and brought CI to 22 minutes, over its 20-minute aim, so they
 run only in `make signoff`. With the grade's steps, `.ci/run` passed its 16
 steps in 18.2 minutes from a clean clone of commit `a5959ee` with an empty
-HOME, while the release run of release 1.2 ran beside it; the grade's three
+HOME, while run release-1.2 ran beside it; the grade's three
 steps took 80 s. Build results go to `build/`, which is never committed.
 
 Release 1.2 is built by `make xcor_133-final` (both levels, from the
