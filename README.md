@@ -28,8 +28,9 @@ changes.
 | 1.1 | `71da7e2` | run number in STATUS bits 23:16 and header word 1 bits 31:24, ID `0x5843_02LL`; an all-layer functional ECO of the top (release 1.0 has no spare cells), the partition unchanged | `signoff/xcor_eco1.toml`, `build/xcor_eco1/` |
 | 1.0 | `dbcdf46` | first release | `signoff/corr_part.toml`, `signoff/xcor.toml`, `build/corr_part/`, `build/xcor/` |
 
-Release 1.0 stays buildable from this repository: `rtl/`, `tb/`,
-`constraints/` and its flow are frozen, and `make` rebuilds its databases
+Release 1.0 stays buildable from this repository: `rtl/`, `tb/` and its
+constraints are frozen, its stage scripts take their release 1.0 path
+whenever the grade's variables are unset, and `make` rebuilds its databases
 exactly (the top's and the partition's final DEF repeat byte for byte).
 Release 1.1's RTL and bench changes are the patches in `eco/`, which make
 applies to a copy under `build/xcor_eco1/src`; the ECO stage
@@ -45,10 +46,11 @@ Figures of releases 1.0 and 1.1 come from their release run: `make signoff`
 from a clean checkout of commit `71da7e2` (release 1.1) into an empty build
 folder, which built release 1.0 at both levels and then the ECO, followed by
 `signoff run --release` on all three configurations (record
-`runs/eco1.rst`). The grade's figures come from run release-1.2: `make signoff` from a clean
-checkout of commit `a5959ee` (release 1.2) into an empty build folder, which
-built and signed off all five configurations, followed by `signoff run
---release` on corr_part_133 and xcor_133 (record `runs/grade133.rst`). Timing is at the slow corner (1.08 V, 125 C) with 5%
+`runs/eco1.rst`). The grade's figures come from run release-1.2: `make
+signoff` from a clean checkout of commit `a5959ee` (release 1.2) into an
+empty build folder, which built and signed off all five configurations,
+followed by `signoff run --release` on corr_part_133 and xcor_133 (record
+`runs/grade133.rst`). Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates and the specification's uncertainty unless stated; "flat" figures
 come from the project's own check across the hierarchy.
 
