@@ -220,8 +220,8 @@ sources, so it is not run twice. Release 1.1's mutants took 513 s with its
 other checks and brought CI to 22 minutes, over its 20-minute aim, so they
 run only in `make signoff`. With the grade's steps, `.ci/run` passed its 16
 steps in 18.2 minutes from a clean clone of commit `a5959ee` with an empty
-HOME, while run release-1.2 ran beside it; the grade's three
-steps took 80 s. Build results go to `build/`, which is never committed.
+HOME, while run release-1.2 ran beside it, and in 16.3 minutes alone from
+commit `f07ce9a`; the grade's three steps took 74 to 80 s. Build results go to `build/`, which is never committed.
 
 Release 1.2 is built by `make xcor_133-final` (both levels, from the
 partition's synthesis to the top's GDS, into `build/corr_part_133/` and
