@@ -23,53 +23,66 @@ Hand-off views
 --------------
 
 Every view is built by make from the final layout of the top. Two checks read
-the views back. The views check compares the LEF, the three Liberty views, the
-netlist, the SPEF and both mode SDCs with the routed DEF and database. It
-compares ports by name, direction and width, pin shapes by layer and place,
-the nets, and each port arc of a Liberty view with the layout's own timing at
-that corner. The abstract check reads the
-LEF alone and holds it to the layout's notch and supply pins and to the
-netlist's ports.
+the views back. The views check (``make check-views``) compares the LEF, the
+three Liberty views, the netlist, the SPEF and both mode SDCs with the routed
+DEF and database. It compares ports by name, direction and width, pin shapes
+by layer and place, the nets, and each port arc of a Liberty view with the
+layout's own timing at that corner. The abstract check (``make
+check-abstract``) reads the LEF alone into an empty database and holds it to
+the layout's notch and supply pins and to the netlist's ports. Each later
+release has both checks under its own suffix (``-eco1``, ``-133``,
+``-133-eco1``).
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
      - built by
      - status in run release-1.0
    * - GDS
+     - ``xcor.gds``
      - the merged layout, the kit's cells, the SRAMs and the partition's GDS
        included, with the L drawn as the cell boundary and the notch open
      - ``make build/xcor/final.gds``, copied by ``make xcor-views``
      - Built. DRC and LVS pass at both levels (see Sign-off).
    * - LEF
+     - ``xcor.lef``
      - the abstract, described below
      - ``make xcor-views``, into ``build/xcor/views/``
      - Built. The views check (120 pins, 362 shapes) and the abstract check
        (6 items) pass.
    * - Liberty
+     - ``xcor_slow.lib``, ``xcor_typ.lib``, ``xcor_fast.lib``
      - slow, typical and fast, each written in its own session from the
        clocks alone
      - ``make xcor-views``
      - Built. The views check passes, 162 arc comparisons within 20 ps or
        5%.
    * - netlist
-     - Verilog, the top's cells and four instances of ``corr_part``, scan
-       inserted
+     - ``xcor.v``
+     - Verilog, the top's routed cells and four instances of ``corr_part``,
+       scan inserted
      - ``make xcor-views``
      - Built. The views check passes on its ports.
    * - SPEF
+     - ``xcor.spef``
      - extracted parasitics of the top, one extraction
      - ``make xcor-views``
      - Built. The views check finds a D_NET for each of the 6,566 routed
        nets.
    * - SDC
+     - ``xcor_func.sdc``, ``xcor_shift.sdc``
      - the ``func`` and ``shift`` modes, with the port budgets below
      - copied by ``make xcor-views`` from ``constraints/``
      - Built. The views check matches every port pattern.
    * - partition views
-     - ``corr_part`` abstract, GDS and Liberty (slow, typical, fast)
+     - 
+     - ``corr_part`` abstract (pins 2 um long, wide obstructions grown by the
+       kit's wide-line spacing), GDS and one Liberty view a corner (slow,
+       typical, fast), each written in its own session on the nominal
+       extraction
      - ``make corr_part-views``, into ``build/corr_part/views/``
      - Built from the routed partition and read by the top's layout and
        sign-off.
@@ -163,7 +176,8 @@ flow platform's rules (``rcx_patterns.rules``), which are nominal. The SPEF is
 one more extraction with the same rules and serves every corner. The views
 therefore carry nominal wires at every corner, while sign-off extracts afresh
 and times slow with max RC and fast with min RC (1.12 and 0.88 times the
-rules' capacitance).
+rules' capacitance). The views check compares the views with the same
+extraction, so it catches a stale or wrong view but not an extraction error.
 
 The kit's SRAM fast views are characterized at 1.32 V and -55 C, not -40 C.
 The block's fast Liberty and fast timing therefore combine cells at -40 C with
@@ -593,7 +607,9 @@ of both levels, ``xcor_133`` around four ``corr_part_133``, and takes release
   netlist, SPEF and GDS, and its own func constraints, ``xcor_func.sdc`` with
   ``core_clk`` at 7.5 ns and its bounds on resets and crossings at one such
   period. The shift constraints are release 1.0's. The port budgets of the
-  result and ring ports are the specification's, as for release 1.1.
+  result and ring ports are the specification's, as for release 1.1. The
+  views keep release 1.0's file names, and the grade's partition views are
+  in ``build/corr_part_133/views/``.
 - Both levels carry spare cells for a later metal-only change: clusters of 16
   gates and a scan flop named ``spare_N_M``, with their tie cells
   ``spare_N_tie_*`` (Cuttack-XCOR plan, Spare cells). The spare flops sit in

@@ -72,6 +72,7 @@ SIGNOFF PASS with their records compared::
     SIGNOFF PASS xcor: 31 passed; not applicable: frozen, rebuilt, faults
     SIGNOFF PASS xcor_eco1: 32 passed; not applicable: rebuilt, faults
 
+The goals in ``signoff/xcor_eco1.toml`` were set from the patch's synthesis.
 The frozen and goals checks of xcor_eco1::
 
     PASS  frozen       7 of 7 items passed, 83 s
@@ -100,6 +101,9 @@ The frozen and goals checks of xcor_eco1::
    * - nets rerouted
      - at most 686
      - 654
+   * - frozen: ports, pins, pin order, outline, placement, clock tree
+     - kept
+     - kept, but for the 64 removed cells and the 8 new flops
 
 The stage's own comparison of wires before and after counts 593 rerouted
 nets against sign-off's 654. We traced the difference afterwards with
@@ -215,6 +219,42 @@ The project checks passed on the ECO layout::
     6 checks, 0 missed                                    abstract
     release 1.1 checks: all 8 passed
 
+Cells, power and bench of both levels, also from run release-1.1 (the
+partition is release 1.0's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corr_part
+     - xcor, release 1.1
+   * - cells at synthesis
+     - 18,367 (LAGS 10)
+     - 3,657 own cells (3,592 in release 1.0)
+   * - cells after routing
+     - 21,161
+     - 6,747 own cells (6,610 in release 1.0)
+   * - placed cells, flat
+     -
+     - 91,391 (4 x 21,161 + 6,747), against the requirements' "about 82,000"
+   * - power over the streaming interval
+     - 19.0 mW (SRAMs 11.7, clock 1.5, logic 5.7)
+     - 95.2 mW with the four partitions (release 1.0: 95.1 mW)
+   * - mutants caught, all / control
+     - 29 of 30 / 16 of 20
+     - 28 of 30 / 18 of 20
+   * - coverage, lines / branches
+     - 100% / 98.4%
+     - 100% / 99.0%
+
+Cells at synthesis count every cell of the synthesized netlist (sign-off's
+``synth_cells``). Sign-off's size check leaves buffers and ties out, so the
+partition's 18,367 cells, of which 859 are buffers and 2 are ties, count as
+17,506 against the locked limit of 36,000. The ``cells`` limits of the locked
+limits (36,000 and 20,000) are ceilings at twice each level's estimate. The
+flat count is 11% over the requirements' estimate. Nothing is padded or cut,
+and Cuttack-XCOR plan, Levels, gives the count by unit.
+
 Release 1.0 rebuilt exactly: the top's final DEF of run release-1.1 has the
 same digest as that of a second build made into another empty folder, as
 have both synthesized netlists and the partition's final DEF. The two top
@@ -262,6 +302,9 @@ the other release's RTL, and every run was made once (seed 1):
   ``ID: register 0004 reads 5843010a, expected 5843020a`` and
   ``runs: run 1: run number 0 in the header, expected 1``.
 
+The listed bench runs check the run number up to run 17, after each reset
+alone, after dropped and ignored STARTs and after an aborted run.
+
 On scratch copies of the patched RTL, a counter that also counts a START
 taken while busy failed ``+test=runs`` (``runs: START dropped in run 3:
 STATUS 00040101 reads run 4, expected 3``), and a counter that stops at 255
@@ -292,3 +335,19 @@ Not checked
   logic in this draw.
 - The ECO's goals were derived from the patch's synthesis, but written
   after the first trial of the ECO stage.
+
+Release status
+--------------
+
+Release 1.1 is commit ``71da7e2``, and run release-1.1 (Results above) is its
+release run. In that run the own checks also passed on release 1.0's top
+layout, and ``signoff run --release`` then passed on corr_part, xcor and
+xcor_eco1. ``signoff/pending`` is empty.
+
+Known weaknesses
+----------------
+
+- The patch copies each changed register's cone from the patched netlist and
+  reuses release 1.0's gates only where their structure matches. It added
+  175 gates where the patched synthesis grew by 65 cells, and the wire length
+  grew by 6.6%.

@@ -8,6 +8,11 @@ then processes a frame in 4.5 us, 222,000 frames/s. The RTL, model and bench
 are release 1.1's, unchanged. The grade's budgets and spare plan are in
 Cuttack-XCOR plan, 133 MHz grade.
 
+``flow/grade133.mk`` synthesizes release 1.0's partition RTL and release
+1.1's patched top for 7.5 ns and runs release 1.0's stage scripts on them,
+with the grade's constraints (``constraints/*_133_*.sdc``), the released
+footprint and the spare cells.
+
 Starting point
 --------------
 
@@ -180,6 +185,9 @@ The figures below are run release-1.2's; run grade133-4 gave the same:
    * - cells at synthesis / placed
      - 18,089 / 21,522
      - 3,554 / 6,900
+   * - spare cells (gates, flops, ties)
+     - 460 (320, 20, 120), 5,044 um2
+     - 414 (288, 18, 108), 4,540 um2
    * - hold-fixing cells
      - 0.1% (31 cells)
      - 4.2% (351 cells)
@@ -211,7 +219,10 @@ The own checks on the grade's layouts (``make checks-133``) passed: scan
 shift through the 4 partition chains (565 to 566 flops, spare flops
 included) and the top's 8, reset, clock trees at every corner and mode,
 flat timing at 7.5 ns in both modes at three corners, TopMetal2 spacing,
-hand-off views (162 comparisons), abstract and floorplan.
+hand-off views (162 comparisons), abstract and floorplan. Every
+configuration ended SIGNOFF PASS with its record compared, the own checks of
+releases 1.0 and 1.1 passed on their layouts as well, and
+``signoff/pending`` is empty. No target of the grade is open.
 
 Open points and weaknesses
 --------------------------

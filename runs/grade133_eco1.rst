@@ -107,9 +107,13 @@ the nearest free spare of its kind. Distance is from that place to the spare:
      - 1 nand2, 2 nor2 (3)
      - 246 to 251
 
-The three clusters lie beside ``u_buf_a`` (``doc/xcor_133_eco1_change.png``).
-Every other spare input stays on its tie net, and no taken spare has an
-input left tied.
+The three clusters lie beside ``u_buf_a``. Every other spare input stays on
+its tie net, and no taken spare has an input left tied.
+
+.. image:: ../doc/xcor_133_eco1_change.png
+   :alt: Release 1.3's change on the top's layout
+
+Spares taken (hatched) and rerouted nets beside ``u_buf_a``.
 
 Reroute
 -------
@@ -191,6 +195,9 @@ against release 1.2's run release-1.2:
    * - ``bench_frame_cycles``
      - 541
      - 541
+   * - cells at synthesis / placed (the top's own)
+     - 3,554 / 6,900
+     - 3,595 / 6,900
 
 The frozen check kept all seven items: ports, pins, pin order, outline,
 placement, base layers (the same cells in the same places, fill included)
@@ -229,6 +236,15 @@ grade133-eco1-1, so the figures above are the release's. A following
 ``make`` left the committed pictures unchanged. CI (``.ci/run``, 18 steps)
 passed in 18.1 minutes on a clean clone of the same commit, beside the
 release run.
+
+xcor_133_eco1 kept its frozen table and met its goals in the release run.
+The own checks on release 1.3's layout (``make checks-133-eco1``) passed with
+their self-tests: scan shift through every chain, reset, clock trees at
+every corner and mode, flat timing at 7.5 ns in both modes at three corners,
+TopMetal2 spacing, floorplan, hand-off views, abstract, and the LEF
+footprint against release 1.2's. The bench tests the pairing limit in time
+at 7.5 ns and fails on release 1.2's 300 cycles. ``signoff/pending`` is
+empty, and no target of release 1.3 is open.
 
 Open points and weaknesses
 --------------------------
