@@ -258,3 +258,84 @@ Found while writing the interface
        block's processing.
      - Run ``errors``, checks "R12: A leads by 290 cycles", "R12: B leads by
        310 cycles", "overrun on A" and "overrun on B".
+
+Rectangular derivative
+----------------------
+
+The derivative's floorplan (plan, Rectangular derivative) was reviewed before
+any layout, from the requirements and the plan alone. The first version put
+the top region in a horizontal strip between two rows of partitions, with
+every partition's pins facing a 19.68 um channel between the columns. The
+review broke it on lane capacity (D2), and the plan was rewritten around a
+vertical strip between two columns, into which every partition's pins open.
+The findings below are those of that review, with the fix in the plan as it
+now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Sensor A's pins, centred on the strip at y = 930.9 to 947.7 um, land
+       on the A buffer's halo. The nearest row lies 52 um south, so neither
+       port buffers nor diodes can stand beside the pins.
+     - moderate
+     - Sensor A enters along the west channel, whose rows lie beside its
+       pins, and the A buffer's pins face the channel's mouth.
+     - ``make check-floorplan-rectangle`` (pins), and the place stage's log
+       of run rectangle-1 (port buffers held at their pins)
+   * - D2
+     - The partition nets leave their Metal3 pins into the 19.68 um channel,
+       and the abstract closes Metal3 and Metal5 over the partitions' ends.
+       Only the channel's 82 Metal2 and Metal4 tracks are left for 102 nets
+       on each side of the strip.
+     - moderate
+     - Vertical strip between the partitions' columns. Every partition's pins
+       open into it, and no partition net runs in a channel.
+     - ``make check-floorplan-rectangle`` (tracks), and the global route of
+       run rectangle-1 (no overflow)
+   * - D3
+     - The strip's TopMetal1 and Metal4 straps run on over the partitions'
+       TopMetal1-free ends, through the lanes that the track count relies on.
+     - moderate
+     - With the vertical strip no net runs over the partitions' ends, so the
+       straps there take no track that is counted.
+     - ``make check-floorplan-rectangle`` (tracks)
+   * - D4
+     - The IR drop was carried over from the L, and the plan did not say
+       where the supply enters. A 4 um TopMetal2 strap across the block fed
+       from one edge drops 14 mV under the SRAMs' current alone.
+     - moderate
+     - The plan derives the drop for straps fed at both the west and east
+       edges (6.4 mV, 0.5%) and states that both ends must be fed.
+     - Sign-off's IR check on xcor_rectangle
+   * - D5
+     - About 45 input ports (``sb_*`` and the north ports) have no row within
+       737 um, so their buffers and diodes can't stand beside them.
+     - minor
+     - Every input pin has rows within about 20 um in the vertical strip, and
+       each port buffer is fixed on the row nearest its pin.
+     - The place stage's log of run rectangle-1, and the antenna checks of
+       its route stage
+   * - D6
+     - The result outputs would run 1,554 um from the drain to the east
+       pins, with about 1.8 ns left if the 3.0 ns budget counted from the
+       ideal clock edge.
+     - minor
+     - The budget counts from the mean ``core_clk`` arrival, which leaves
+       about 5 ns. The outputs run along the east channel, with repeaters in
+       its rows.
+     - Sign-off's timing check on xcor_rectangle (setup at slow)
+   * - D7
+     - The plan said that the partition's width and height are whole
+       multiples of both grids. 1,714.08 / 0.42 and 737.10 / 0.48 are not.
+     - minor
+     - The sentence now gives only the multiples that keep a mirrored
+       partition's pins on the top's tracks (width on 0.48 um, height on
+       0.42 um).
+     - no test, a statement of the plan

@@ -1229,6 +1229,247 @@ metal-only ECO of the 133 MHz grade's top). What remains for the next change:
      - 20 of 20
      - none
 
+Rectangular derivative
+----------------------
+
+Release 1.4 (``xcor_rectangle``) is release 1.1's top in a second chip, in
+which the serializer lies beside the block's east edge and the chip gives the
+block a rectangle. Function, clocks, modes, resets, registers and ID are
+release 1.1's at 8.333 ns. The top is release 1.1's patched RTL synthesized
+anew, with the grade's spare cells, and the four partitions are release 1.0's
+``corr_part`` as hardened (its GDS, abstract and Liberty views). Every budget
+of this plan holds as for release 1.1, except for the outline and the pin
+sides below.
+
+The L cannot simply be filled out. Its bounding box is 7,476,888 um2, against
+6,680,000 um2 for a rectangle, and at 50% flat utilization the same cells and
+macros need 6.40 mm2 of core. The SRAMs also rule out a narrow top region: a
+2P buffer is 685.49 um wide, so a top region beside a column of four
+partitions would have to be at least 715 um wide, which makes a core of
+7.3 mm2.
+
+Outline
+~~~~~~~
+
+The top region is a vertical strip across the full height, between two
+columns of two partitions. The west column keeps the partition's own sense
+(pins on its east edge) and the east column is mirrored (pins on its west
+edge), so that all 51 pins of every partition open straight into the strip,
+with no lane between. The south row is also mirrored about the x axis, which
+brings its pins to the upper part of its edge, so that all four partitions'
+pins lie within 310 um of the strip's mid-height. Sensor B and the north
+ports enter the strip at its ends. Sensor A comes in from the west along the
+channel between the west column's partitions, as it did in the L, and the
+result port leaves along the channel between the east column's partitions to
+the east edge.
+
+We considered two other shapes. A column of four partitions with the top
+region at one end puts up to 2.2 mm of lane between a partition's pins and the
+top region (the L's worst was 500 um). A horizontal strip between two rows of
+two partitions, with every partition's pins facing a 19.68 um channel between
+the columns, was the first version of this plan, and its review rejected it.
+The partition nets leave their Metal3 pins into the channel, and the
+partitions' abstract closes Metal3 and Metal5 over their ends, so they can use
+only the channel's own 82 vertical Metal2 and Metal4 tracks. That is too few
+for the 102 nets of the two partitions on each side of the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - size
+   * - partition
+     - release 1.0's abstract
+     - 1,714.08 x 737.10 um
+   * - margins
+     - pins only, as in the L
+     - 10.08 um (x), 11.34 um (y)
+   * - channels
+     - between the rows of each column, at most 20 um, on the 0.42 um grid
+     - 19.74 um (slab pitch 756.84 um, as in the L)
+   * - core height
+     - two partitions and the channel, rounded up to whole rows (3.78 um)
+     - 1,496.88 um (396 rows)
+   * - flat area at placement
+     - release 1.0's four placed partitions (4 x 685,982 um2), the SRAMs
+       (350,789 um2) and the top's synthesized cells (71,422 um2) with half
+       again for scan, port buffers, repair and spares, as release 1.2's top
+       grew
+     - 3.20 mm2 (estimate until placement)
+   * - core width
+     - 50% of the flat area over the core height, on the 0.48 um site grid
+     - 4,278.24 um
+   * - strip (top region)
+     - core width less two partitions
+     - 850.08 x 1,496.88 um (1.272 mm2), 36% full
+   * - die
+     - core and margins
+     - 4,298.40 x 1,519.56 um (6,531,677 um2, limit 6,680,000)
+   * - flat utilization
+     - flat area over the core
+     - 50.0% at placement (estimate)
+
+The partition origins sit on the 0.48 um grid in x and the 0.42 um grid in
+y. The partition's width is a whole number of 0.48 um sites and its height a
+whole number of 0.42 um tracks, so a mirrored partition's pins stay on the
+top's tracks.
+
+Partitions and SRAMs
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - pins
+   * - ``u_part0``
+     - south-west, origin (10.08, 11.34)
+     - MX
+     - east edge, y = 453.7 to 734.3 um
+   * - ``u_part1``
+     - south-east, east of the strip
+     - R180
+     - west edge, y = 453.7 to 734.3 um
+   * - ``u_part2``
+     - north-west, origin (10.08, 768.18)
+     - R0
+     - east edge, y = 782.4 to 1,062.9 um
+   * - ``u_part3``
+     - north-east, east of the strip
+     - MY
+     - west edge, y = 782.4 to 1,062.9 um
+   * - ``u_buf_b``
+     - strip, centred, at its south end
+     - MX (pins north)
+     -
+   * - ``u_map``
+     - strip, centred, above the B buffer's band
+     - R0 (pins south)
+     -
+   * - ``u_buf_a``
+     - strip, centred, above the map, its pins at the sensor A channel
+     - MX (pins north)
+     -
+
+The SRAMs keep a 15 um halo and the partitions 2 um, as in the L. The B buffer
+stands at the strip's south end beside sensor B's pins. Its pins face a band
+of about 120 um, which the map's pins face from above, since the map's data
+register feeds the B buffer's address (edge m+2 of Pairing and issue). The A
+buffer stands above the map with its pins at the height of the sensor A
+channel, so that sensor A's bus and clock reach its write port as soon as they
+leave the channel. The strip above the A buffer's band, about 700 um, holds
+the issue's output stage, the drain, the ring and run control, where the
+north row's pins open and the north ports come in. Beside the SRAMs the strip
+keeps a column of about 62 um of rows on each side, through which the south
+row's nets reach the logic. Scan chains 0 to 3 still run through ``u_part0``
+to ``u_part3`` in series, each hop across the strip.
+
+The pair path (edges m+4 to m+5) runs from the output stage to the partition
+pins, at most about 0.6 mm. The A buffer's data register lies next to the
+output stage and the B buffer's about 0.8 mm from it, within one cycle.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers, pitch
+   * - west, centred on the west channel
+     - ``sa_*`` (20)
+     - Metal3 and Metal5, 0.84 um
+   * - south, in the strip's west column of rows beside the B buffer
+     - ``sb_*`` (20)
+     - Metal2 and Metal4, 0.96 um
+   * - east, centred on the east channel
+     - ``res_*`` (35), from south to north ``res_valid``, ``res_ready``,
+       ``res_last``, ``res_data[0]`` to ``res_data[31]``
+     - Metal3 and Metal5 in turn, 0.42 um (0.84 um on each layer)
+   * - north, centred on the strip
+     - ``core_*``, ``ring_*``, ``scan_*`` (43)
+     - TopMetal1, 3.28 um
+   * - partition edge facing the strip
+     - all 51 partition ports
+     - Metal3, 2 um long
+
+The result port's order and positions are given to the serializer's owner in
+the integration notes.
+
+Channels and tracks
+~~~~~~~~~~~~~~~~~~~
+
+Each channel has Metal3 and Metal5 at 0.42 um, 47 tracks a layer over its
+19.74 um, and rows for repeaters. The west channel carries sensor A's 20 nets
+over 1,714 um, as the L's did (25 nets on 66 usable tracks in run
+release-1.0). The east channel carries the result port's 35. The partition
+nets never leave the strip. At the strip's mid-height the vertical cut crosses
+the south row's 102 nets in the two side columns, each 62 um wide with 129
+Metal2 and 129 Metal4 tracks. The floorplan check counts nets against free
+tracks in both channels and across the side columns.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the L's. TopMetal2 straps run east-west over the whole block,
+4.0 um wide with 4.0 um between the two of a pair, at 63.07 um, a pitch that
+divides the slab pitch (756.84 um), so that one pair lies in each channel and
+feeds its rows. The straps land on the partitions' TopMetal1 supply pins, whatever their
+orientation, and are the block's supply pins. No TopMetal2 line is wider than
+5 um, so the kit's wide-line spacing rule (TM2.bR) is not in play. TopMetal1
+and Metal4 straps run north-south at a pitch of 75 um and feed the strip's
+rows and those of the channels. Over the partitions their obstructions stop
+them. The SRAMs get Metal5 straps across their Metal4 supply pins.
+
+The chip feeds the straps at the block's west and east edges. A strap is
+4,298 um long (15.6 ohm at 0.0145 ohm a square). The block draws about 80 mA
+(95 mW at 1.20 V, run release-1.1) over 24 VDD straps, 3.3 mA each. Spread
+evenly and fed from both ends, that drops 3.3 mA x 15.6 ohm / 8 = 6.4 mV
+(0.5%) along a strap, against the top's share of 18 mV (1.5%). Fed from one
+end only, it would be 26 mV, so both ends must be fed. Sign-off feeds the grid
+over every TopMetal2 strap, which gives less.
+
+Clocking
+~~~~~~~~
+
+``core_clk`` enters on the north edge over the strip. The four partitions'
+clock pins lie at y = 535.9 um (south row) and 980.7 um (north row), on either
+side of the strip, 222 um from its mid-height, so the tree builder reaches
+them at nearly equal delays from a trunk down the strip. As in the L, the top
+balances its own flops to the partitions' 2.06 ns inside, so we expect about
+1.2 ns at the partition pins and 3.3 ns at the top's flops at slow, against
+the 5.1 ns and 0.7 ns limits.
+
+``sa_clk`` runs 1,714 um along the west channel and at most 0.4 mm to the A
+buffer's write port and the capture flops, as in the L (1.86 to 1.90 ns in the
+grade, once each SRAM clock buffer stood beside its tap rather than at the
+SRAM pin, which the derivative does too). ``sb_clk`` runs about 0.3 mm up the
+side column to the B buffer. Both stay under 2.7 ns. Each sensor's data
+follows its clock over the same route, so its hold margin at the capture flop
+is kept as in Sensor capture. The SRAM clock offsets are those of the L.
+
+The result port's outputs and ``res_ready`` run 1,714 um along the east
+channel, with repeaters in its rows. Their 3.0 ns budgets count from the mean
+arrival of ``core_clk``, so about 5 ns is left for the register, the wire and
+its repeaters.
+
+Spares and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top takes the grade's spare cluster, with clusters only inside the strip,
+so none is in a channel. The grade's 250 x 300 um grid leaves 11 clusters in
+the strip. A grid of 210 x 180 um gives 22 (352 gates and 22 flops, against
+the grade's 288 and 18), and 95% of the top's cells lie within 123 um of one
+at placement. Each input port's buffer is
+placed at the row nearest its pin and fixed there, and its diode beside it.
+Every input pin has rows within about 20 um: the channels' rows for
+``sa_*`` and ``res_ready``, the side column for ``sb_*`` and the strip's north
+end for the north ports. Repair then works around them.
+
 Sizes and margins
 -----------------
 
