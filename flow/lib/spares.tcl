@@ -55,8 +55,9 @@ proc spare_rows {x1 y1 x2 y2} {
 # beside its grid point. A point whose rows are cut by a macro, a halo or a
 # blockage moves by up to 0.3 of a step to find room, or gets no cluster. Spares are fixed in place, so that placement
 # works around them, and gates and ties are dont_touch. The flops stay free
-# for the tree builder and join the chains when they are stitched.
-proc place_spares {pitch_x pitch_y clock_driver enable_port} {
+# for the tree builder and join the chains when they are stitched. Given a
+# span (west and east x in um), clusters go only inside it.
+proc place_spares {pitch_x pitch_y clock_driver enable_port {span {}}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -86,6 +87,8 @@ proc place_spares {pitch_x pitch_y clock_driver enable_port} {
                 set x [expr {[$core xMin] + int(($i + 0.5 + $shift_x) * $step_x)}]
                 set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
                 set y [expr {[$core yMin] + int(($j + 0.5 + $shift_y) * $step_y)}]
+                if {[llength $span] == 2 && ($x < [lindex $span 0] * $dbu ||
+                    $x + $row_width + $tie_width > [lindex $span 1] * $dbu)} continue
                 set rows [spare_rows $x [expr {$y - $row_height}] [expr {$x + $row_width + $tie_width}] \
                     [expr {$y + 2 * $row_height}]]
                 if {[llength $rows] >= 2 && [lindex $rows 1 0] - [lindex $rows 0 0] == $row_height} break

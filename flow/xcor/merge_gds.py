@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file")
     parser.add_argument("--lefs", required=True, help="LEF files, space separated")
     parser.add_argument("--cells", required=True, help="GDS files of the cells, space separated; the last one wins")
+    parser.add_argument("--rectangle", action="store_true", help="the die box is the outline; there is no notch")
     args = parser.parse_args()
 
     tech = db.Technology()
@@ -90,6 +91,14 @@ def main():
             empty.append(cell.name)
     if empty:
         sys.exit(f"merge: no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
+
+    if args.rectangle:
+        save = db.SaveLayoutOptions()
+        save.format = "GDS2"
+        save.select_cell(top.cell_index())
+        layout.write(args.out, save)
+        print(f"merge: {top.name} with {len(top.called_cells())} cells and a rectangular outline written to {args.out}")
+        return
 
     # The DEF reader draws the die box on the kit's cell boundary layer
     # (prBoundary). It is replaced by the L, so that the notch shows as open.

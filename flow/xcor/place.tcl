@@ -11,7 +11,22 @@ set density 0.5
 global_placement -density $density
 if {[info exists ::env(SPARE_PITCH)]} {
     source $flow_lib/spares.tcl
-    place_spares {*}$::env(SPARE_PITCH) $::env(SPARE_CLOCK) scan_en
+    set span {}
+    if {[info exists ::env(SPARES_IN_STRIP)]} {
+        # Between the partitions' two columns only, out of the channels.
+        set block [ord::get_db_block]
+        set core_mid [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+        set west {}
+        set east {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $part_cell} continue
+            set box [$inst getBBox]
+            if {[$box xMin] < $core_mid} { lappend west [$box xMax] } else { lappend east [$box xMin] }
+        }
+        set dbu [$block getDefUnits]
+        set span [list [expr {double([tcl::mathfunc::max {*}$west]) / $dbu}] [expr {double([tcl::mathfunc::min {*}$east]) / $dbu}]]
+    }
+    place_spares {*}$::env(SPARE_PITCH) $::env(SPARE_CLOCK) scan_en $span
 }
 
 set list [open $build_dir/scan_chains.txt w]
@@ -30,6 +45,13 @@ set test_ports [get_ports {scan_en scan_mode scan_in[*]}]
 unset_case_analysis $test_ports
 buffer_ports
 set_case_analysis 0 $test_ports
+
+# With HOLD_PORT_BUFFERS set, each input port's buffer stands on the row
+# nearest its pin and stays there, so that it brings no wire into a lane.
+if {[info exists ::env(HOLD_PORT_BUFFERS)]} {
+    source $flow_lib/port_buffers.tcl
+    hold_port_buffers
+}
 global_placement -timing_driven -density $density
 
 # DESIGN RULES

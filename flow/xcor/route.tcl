@@ -22,11 +22,17 @@ proc add_diode {net x y} {
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $part_cell} continue
     set east [[$inst getBBox] xMax]
+    set west [[$inst getBBox] xMin]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         if {[$iterm isInputSignal]} {
-            add_diode $net [expr {$east + 2000}] [[$iterm getBBox] yCenter]
+            set pin [$iterm getBBox]
+            if {$east - [$pin xCenter] <= [$pin xCenter] - $west} {
+                add_diode $net [expr {$east + 2000}] [$pin yCenter]
+            } else {
+                add_diode $net [expr {$west - 2000}] [$pin yCenter]
+            }
             continue
         }
         foreach load [$net getITerms] {

@@ -12,7 +12,9 @@ read_db $build_dir/final.odb
 # every view would take the slow corner's clock-to-output delays.
 switch $view {
     lef {
-        source [file join [file dirname [info script]] abstract.tcl]
+        set script abstract.tcl
+        if {[info exists ::env(ABSTRACT_SCRIPT)]} { set script $::env(ABSTRACT_SCRIPT) }
+        source [file join [file dirname [info script]] $script]
     }
     netlist {
         write_verilog $file
