@@ -24,7 +24,7 @@ export PDK_ROOT FLOW_HOME THREADS
 
 all: corr_part-views xcor-views xcor-pictures doc/xcor_layout.png doc/corr_part_layout.png xcor_eco1-views \
      doc/xcor_eco1_layout.png corr_part_133-views xcor_133-views doc/xcor_133_layout.png xcor_133_eco1-views \
-     doc/xcor_133_eco1_change.png
+     doc/xcor_133_eco1_change.png xcor_rectangle-views doc/xcor_rectangle_layout.png
 
 # STAMPS
 # A stamp holds the digest of a stage's inputs and its command, and is
@@ -110,12 +110,14 @@ include eco/bench.mk
 -include flow/corr_part/backend.mk
 include flow/grade133.mk
 include flow/xcor/grade133_eco1.mk
+include flow/xcor/rectangle.mk
 include tools/equiv.mk
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/checks_eco1.mk
 include scripts/checks_133.mk
 include scripts/checks_133_eco1.mk
+include scripts/checks_rectangle.mk
 
 # PLACE STAGE CHECKS
 # The place stage must stop on each bad input, with the named check's
@@ -195,7 +197,8 @@ eco-selftest: $(BUILD)/corr_part/route.odb $(BUILD)/xcor/route.odb flow/lib/eco.
 CI_DIR      = $(BUILD)/ci
 CI_STEPS    = function-xcor function-corr_part function-xcor_eco1 bench-time bench-time-eco1 corr_part-place flow-checks-selftest equiv equiv-selftest \
               early-corr_part early-xcor check-floorplan check-floorplan-selftest function-133 \
-              early-corr_part_133 early-xcor_133 function-133-eco1 bench-time-133-eco1
+              early-corr_part_133 early-xcor_133 function-133-eco1 bench-time-133-eco1 \
+              function-rectangle early-xcor_rectangle check-floorplan-rectangle
 BENCH_LIMIT = 40
 
 # A run passes with exit 0, one of the given verdicts and no failed check.
@@ -271,6 +274,17 @@ ci-early-corr_part_133: $(G133_PART)/place.odb
 ci-early-xcor_133: $(G133_TOP)/place.odb
 	$(call signoff_step,signoff/xcor_133.toml,--early $(G133_TOP)/place.def,$(CI_DIR)/xcor_133.early,PARTIAL)
 
+# Release 1.4 is release 1.1's function in a new outline, so release 1.1's
+# bench, coverage and mutants cover it, and only its lock and design files
+# are checked here, with its placed layout and floorplan.
+ci-function-rectangle: xcor_eco1-src
+	$(call signoff_step,signoff/xcor_rectangle.toml,--only lock$(comma)design,$(CI_DIR)/xcor_rectangle,PARTIAL)
+
+ci-early-xcor_rectangle: $(RECT_TOP)/place.odb
+	$(call signoff_step,signoff/xcor_rectangle.toml,--early $(RECT_TOP)/place.def,$(CI_DIR)/xcor_rectangle.early,PARTIAL)
+
+ci-check-floorplan-rectangle: check-floorplan-rectangle
+
 test:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
@@ -291,8 +305,8 @@ test:
 # SIGN-OFF
 # Both levels of release 1.0 from whatever the build holds, the partition
 # first since the top's levels check reads its run, then release 1.1's ECO,
-# then the 133 MHz grade's two levels, then the project's own checks on
-# every release.
+# then the 133 MHz grade's two levels, release 1.3's ECO and release 1.4's
+# rectangle, then the project's own checks on every release.
 signoff:
 	$(MAKE) corr_part-signoff
 	$(MAKE) xcor-signoff
@@ -300,10 +314,12 @@ signoff:
 	$(MAKE) corr_part_133-signoff
 	$(MAKE) xcor_133-signoff
 	$(MAKE) xcor_133_eco1-signoff
+	$(MAKE) xcor_rectangle-signoff
 	$(MAKE) checks
 	$(MAKE) checks-eco1
 	$(MAKE) checks-133
 	$(MAKE) checks-133-eco1
+	$(MAKE) checks-rectangle
 
 # RECORD
 # runs/signoff.csv holds the figures that every later run's record check
@@ -316,7 +332,8 @@ record:
 	signoff run signoff/corr_part_133.toml --record --out $(BUILD)/signoff/corr_part_133
 	signoff run signoff/xcor_133.toml --record --out $(BUILD)/signoff/xcor_133
 	signoff run signoff/xcor_133_eco1.toml --record --out $(BUILD)/signoff/xcor_133_eco1
+	signoff run signoff/xcor_rectangle.toml --record --out $(BUILD)/signoff/xcor_rectangle
 
 clean:
 	rm -rf $(BUILD)/corr_part $(BUILD)/xcor $(BUILD)/xcor_eco1 $(BUILD)/corr_part_133 $(BUILD)/xcor_133 $(BUILD)/xcor_133_eco1 \
-	    $(BUILD)/ci
+	    $(BUILD)/xcor_rectangle $(BUILD)/ci

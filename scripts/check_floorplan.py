@@ -39,6 +39,7 @@ PLAN = {
         "macros": [("u_mem0", RECORD_SRAM, "R0"), ("u_mem1", RECORD_SRAM, "R0"),
                    ("u_mem2", RECORD_SRAM, "MX"), ("u_mem3", RECORD_SRAM, "MX")],
         "keepouts": {RECORD_SRAM: "halo"},
+        "columns": [["u_mem2", "u_mem0"], ["u_mem3", "u_mem1"]],
         "chains": 4,
         "signal_top": "Metal5",
         "supply_top": "TopMetal1",
@@ -54,6 +55,21 @@ PLAN = {
                    ("u_buf_b", BUFFER_SRAM, "MX"), ("u_map", MAP_SRAM, "R0"),
                    ("u_buf_a", BUFFER_SRAM, "R0")],
         "keepouts": {BUFFER_SRAM: "sram_halo", MAP_SRAM: "sram_halo", PARTITION: "part_halo"},
+        "columns": [["u_part0", "u_part1", "u_part2", "u_part3"], ["u_buf_b", "u_map", "u_buf_a"]],
+        "chains": 8,
+        "signal_top": "TopMetal2",
+        "supply_top": "TopMetal2",
+    },
+    "xcor_rectangle": {
+        "utilization": 50.0,
+        "tolerance": 1.0,
+        "srams": [BUFFER_SRAM, MAP_SRAM],
+        "macros": [("u_part0", PARTITION, "MX"), ("u_part1", PARTITION, "R180"),
+                   ("u_part2", PARTITION, "R0"), ("u_part3", PARTITION, "MY"),
+                   ("u_buf_b", BUFFER_SRAM, "MX"), ("u_map", MAP_SRAM, "R0"),
+                   ("u_buf_a", BUFFER_SRAM, "MX")],
+        "keepouts": {BUFFER_SRAM: "sram_halo", MAP_SRAM: "sram_halo", PARTITION: "part_halo"},
+        "columns": [["u_buf_b", "u_map", "u_buf_a"]],
         "chains": 8,
         "signal_top": "TopMetal2",
         "supply_top": "TopMetal2",
@@ -65,6 +81,16 @@ TOP_PORT_EDGES = [("sa_", "west channel"), ("sb_", "south"), ("res_", "notch"),
                   ("core_", "north corridor"), ("ring_", "north corridor"), ("scan_", "north corridor")]
 NORTH_PORTS = 2 + 22 + 19        # core, ring and scan ports that run south over the partitions
 TM1_PITCH = 2.28                 # um, the platform's TopMetal1 track pitch
+
+# Rectangular derivative
+RECT_PORT_EDGES = [("sa_", "west channel"), ("sb_", "south"), ("res_", "east channel"),
+                   ("core_", "north"), ("ring_", "north"), ("scan_", "north")]
+RESULT_ORDER = ["res_valid", "res_ready", "res_last"] + [f"res_data[{bit}]" for bit in range(32)]
+RECT_AREA_LIMIT = 6680000.0      # um2, the chip's rectangle for the block
+PIN_REACH = 310.0                # um, farthest partition pin from the strip's mid-height
+SRAM_CENTRING = 1.0              # um, SRAM centre off the strip's centre line
+SPARE_PREFIX = "spare_"
+STRIP_STEP = 100.0               # um between cuts up the strip
 
 
 class Unreadable(Exception):
@@ -270,7 +296,7 @@ def check_outline(report, design):
                 f"(plan 30% x 40%), notch open on {open_layers or 'no layer'}, rows {rows}, cells {cells}")
 
 
-def check_macros(report, design, plan):
+def check_macros(report, design, plan, arrangement=None):
     problems = []
     found = []
     for pattern, cell, orient in plan["macros"]:
@@ -295,13 +321,13 @@ def check_macros(report, design, plan):
             if boxes[i].overlap(boxes[j]).area() > 0:
                 problems.append(f"{found[i][0]} overlaps {found[j][0]}")
     # The plan's north-south order of the macros that share a column.
-    columns = [["u_part0", "u_part1", "u_part2", "u_part3"], ["u_buf_b", "u_map", "u_buf_a"],
-               ["u_mem2", "u_mem0"], ["u_mem3", "u_mem1"]]
     where = {name: box for name, box, _ in found}
-    for column in columns:
+    for column in plan.get("columns", []):
         present = [name for name in column if name in where]
         if len(present) > 1 and [where[n].y1 for n in present] != sorted(where[n].y1 for n in present):
             problems.append("order south to north should be " + ", ".join(present))
+    if arrangement is not None:
+        problems.extend(arrangement(where))
     report.line("macros", not problems, "; ".join(problems) if problems else ", ".join(d for _, _, d in found))
 
 
@@ -509,7 +535,7 @@ def check_layers(report, design, plan, settings, level):
     top = layer_index(plan["signal_top"])
     for name, value in (("signal_layers", signal), ("clock_layers", clock)):
         low, high = (layer_index(part) for part in value.split("-"))
-        if high > top or (level == "xcor" and high < layer_index("TopMetal1")):
+        if high > top or (level != "corr_part" and high < layer_index("TopMetal1")):
             problems.append(f"{name} {value}")
     supply_layers = set()
     for net in design.block.getNets():
@@ -740,6 +766,274 @@ def check_tracks(report, design):
     report.line("tracks-chan", ok, ", ".join(details) + f" usable tracks at x = {x:.1f} um")
 
 
+# RECTANGULAR DERIVATIVE
+QUADRANTS = {"u_part0": ("south", "west"), "u_part1": ("south", "east"),
+             "u_part2": ("north", "west"), "u_part3": ("north", "east")}
+
+
+def placed_shapes(design, inst, layer=None, signal_pins=False):
+    """A macro's shapes in the top's frame, whatever its orientation: its
+    obstructions and pins on a layer, or its signal pins on any layer."""
+    master = inst.getMaster()
+    if signal_pins:
+        shapes = [g for m in master.getMTerms() if m.getSigType() not in ("POWER", "GROUND")
+                  for p in m.getMPins() for g in p.getGeometry()]
+    else:
+        shapes = list(master.getObstructions()) + [g for m in master.getMTerms() for p in m.getMPins() for g in p.getGeometry()]
+        shapes = [s for s in shapes if s.getTechLayer() is not None and s.getTechLayer().getName() == layer]
+    width, height = master.getWidth(), master.getHeight()
+    origin = inst.getBBox()
+    boxes = []
+    for shape in shapes:
+        xa, ya = place_point(shape.xMin(), shape.yMin(), inst.getOrient(), width, height)
+        xb, yb = place_point(shape.xMax(), shape.yMax(), inst.getOrient(), width, height)
+        boxes.append(Box((origin.xMin() + min(xa, xb)) / design.scale, (origin.yMin() + min(ya, yb)) / design.scale,
+                         (origin.xMin() + max(xa, xb)) / design.scale, (origin.yMin() + max(ya, yb)) / design.scale))
+    return boxes
+
+
+def inside(outer, inner):
+    return (inner.x1 >= outer.x1 - 0.01 and inner.y1 >= outer.y1 - 0.01
+            and inner.x2 <= outer.x2 + 0.01 and inner.y2 <= outer.y2 + 0.01)
+
+
+class Group:
+    """The four partitions in two columns of two, the strip between the
+    columns and the channel between each column's partitions."""
+
+    def __init__(self, design):
+        self.design = design
+        self.partitions = [i for i in design.insts if i.getMaster().getName() == PARTITION]
+        if len(self.partitions) != 4:
+            raise Unreadable(f"{len(self.partitions)} partitions in the design, four planned")
+        middle_x, middle_y = design.core.center()
+        self.boxes = {i.getName(): design.box(i) for i in self.partitions}
+        self.place = {name: ("south" if box.center()[1] < middle_y else "north", "west" if box.center()[0] < middle_x else "east")
+                      for name, box in self.boxes.items()}
+        quarters = {place: [self.boxes[n] for n, p in self.place.items() if p == place]
+                    for place in set(QUADRANTS.values())}
+        if any(len(boxes) != 1 for boxes in quarters.values()):
+            raise Unreadable("the partitions do not form two columns of two")
+        south_west, south_east = quarters[("south", "west")][0], quarters[("south", "east")][0]
+        north_west, north_east = quarters[("north", "west")][0], quarters[("north", "east")][0]
+
+        core = design.core
+        self.strip = Box(max(south_west.x2, north_west.x2), core.y1, min(south_east.x1, north_east.x1), core.y2)
+        self.channels = {"west": Box(core.x1, south_west.y2, self.strip.x1, north_west.y1),
+                         "east": Box(self.strip.x2, south_east.y2, core.x2, north_east.y1)}
+        self.mid_height = (core.y1 + core.y2) / 2
+
+    def macro_problems(self, where):
+        problems = []
+        for name, planned in QUADRANTS.items():
+            insts = self.design.find(name, PARTITION)
+            if len(insts) != 1:
+                continue
+            inst = insts[0]
+            placed = self.place[inst.getName()]
+            if placed != planned:
+                problems.append(f"{name} in the {'-'.join(placed)} place, planned {'-'.join(planned)}")
+            box = self.boxes[inst.getName()]
+            pins = placed_shapes(self.design, inst, signal_pins=True)
+            edge = box.x2 if placed[1] == "west" else box.x1
+            away = sum(1 for p in pins if not p.x1 - 0.01 <= edge <= p.x2 + 0.01)
+            if away:
+                problems.append(f"{name}: {away} of {len(pins)} pin shapes off the edge facing the strip")
+            reach = max((abs(y - self.mid_height) for p in pins for y in (p.y1, p.y2)), default=0.0)
+            if reach > PIN_REACH + 0.01:
+                problems.append(f"{name}: pins {reach:.1f} um from the strip's mid-height, at most {PIN_REACH:g}")
+        strip_mid = (self.strip.x1 + self.strip.x2) / 2
+        for name in ("u_buf_b", "u_map", "u_buf_a"):
+            box = where.get(name)
+            if box is None:
+                continue
+            if not inside(self.strip, box):
+                problems.append(f"{name} leaves the strip")
+            if abs(box.center()[0] - strip_mid) > SRAM_CENTRING:
+                problems.append(f"{name} {box.center()[0] - strip_mid:+.2f} um off the strip's centre line")
+        # The A buffer's pins face north, level with the sensor A channel.
+        channel = self.channels["west"]
+        if "u_buf_a" in where and not channel.y1 <= where["u_buf_a"].y2 <= channel.y2:
+            problems.append(f"u_buf_a's north edge at y = {where['u_buf_a'].y2:.2f} um, outside the sensor A channel")
+        return problems
+
+
+def check_utilization_rectangle(report, design, plan, part_design, group):
+    target = plan["utilization"]
+    tolerance = plan["tolerance"]
+    cells, macros = design.areas()
+    part_cells, part_macros = part_design.areas()
+    sram_area = macros - sum(master_area(i.getMaster(), design.scale) for i in group.partitions)
+    contents = cells + sram_area + len(group.partitions) * (part_cells + part_macros)
+    figure = 100 * contents / design.core.area()
+    density = 100 * (cells + sram_area) / max(group.strip.area(), 1.0)
+    outside = [i.getName() for i in design.insts if i.isPlaced() and not inside(design.core, design.box(i))]
+    unplaced = sum(1 for i in design.insts if not i.isPlaced())
+    problems = []
+    if outside:
+        problems.append(f"{len(outside)} instances leave the core ({', '.join(outside[:3])})")
+    if unplaced:
+        problems.append(f"{unplaced} instances not placed")
+    report.line("utilization", abs(figure - target) <= tolerance and not problems,
+                f"{figure:.1f}% flat over the core of {design.core.area() / 1e6:.3f} mm2 (target {target:.0f}% "
+                f"+- {tolerance:.1f}); strip {density:.1f}% of {group.strip.area() / 1e6:.3f} mm2; "
+                f"top cells {cells:.0f} um2, SRAMs {sram_area:.0f} um2, {len(group.partitions)} partitions of "
+                f"{part_cells + part_macros:.0f} um2" + "".join(f"; {p}" for p in problems))
+
+
+def check_outline_rectangle(report, design):
+    die = design.die
+    area = die.area()
+    plain = design.block.getDieAreaPolygon().isRect()
+    blockages = len(design.placement_blockages)
+    obstructed = sorted({layer for layer, _ in design.obstructions}, key=layer_index)
+    ok = plain and area <= RECT_AREA_LIMIT and not blockages and not obstructed
+    report.line("outline", ok,
+                f"die {'a rectangle' if plain else 'not a rectangle'} of {die.x2 - die.x1:.2f} x {die.y2 - die.y1:.2f} um "
+                f"({area:,.0f} um2, limit {RECT_AREA_LIMIT:,.0f}), {blockages} placement blockages, "
+                f"obstructions on {', '.join(obstructed) or 'no layer'}")
+
+
+def check_pins_rectangle(report, design, group):
+    die = design.die
+    strip = group.strip
+    buffers = design.find("u_buf_b", BUFFER_SRAM)
+    sensor_b_east = design.box(buffers[0]).x1 if len(buffers) == 1 else strip.x2
+    problems = []
+    counts = {}
+    results = []
+    for bterm in design.block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        edge = next((e for prefix, e in RECT_PORT_EDGES if name.startswith(prefix)), None)
+        box = design.port_box(bterm)
+        if edge is None:
+            problems.append(f"{name} has no planned edge")
+            continue
+        if box is None:
+            problems.append(f"{name} unplaced")
+            continue
+        if edge == "west channel":
+            channel = group.channels["west"]
+            ok = abs(box.x1 - die.x1) < 0.01 and channel.y1 <= box.y1 and box.y2 <= channel.y2
+        elif edge == "east channel":
+            channel = group.channels["east"]
+            ok = abs(box.x2 - die.x2) < 0.01 and channel.y1 <= box.y1 and box.y2 <= channel.y2
+            results.append((box.y1, name))
+        elif edge == "south":
+            ok = abs(box.y1 - die.y1) < 0.01 and strip.x1 <= box.x1 and box.x2 <= sensor_b_east
+        else:
+            ok = abs(box.y2 - die.y2) < 0.01 and strip.x1 <= box.x1 and box.x2 <= strip.x2
+        counts[edge] = counts.get(edge, 0) + 1
+        if not ok:
+            x, y = box.center()
+            problems.append(f"{name} at ({x:.1f}, {y:.1f}) is off its edge ({edge})")
+    order = [name for _, name in sorted(results)]
+    planned = [name for name in RESULT_ORDER if name in order]
+    slip = next((k for k, (a, b) in enumerate(zip(order, planned)) if a != b), None)
+    if slip is not None:
+        problems.append(f"result port out of order, {order[slip]} in place {slip + 1} from the south, "
+                        f"planned {planned[slip]}")
+    report.line("pins", not problems,
+                "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "")
+                if problems else ", ".join(f"{n} {e}" for e, n in counts.items()))
+
+
+def check_channels_rectangle(report, design, group):
+    heights = {side: box.y2 - box.y1 for side, box in group.channels.items()}
+    width = group.strip.x2 - group.strip.x1
+    boxes = group.boxes.values()
+    lines = [[b.x1 for b in boxes if b.center()[0] < group.strip.x1], [b.x1 for b in boxes if b.center()[0] > group.strip.x2],
+             [b.y1 for b in boxes if b.center()[1] < group.mid_height], [b.y1 for b in boxes if b.center()[1] > group.mid_height]]
+    aligned = all(max(values) - min(values) < 0.01 for values in lines)
+    ok = all(0 < h <= CHANNEL_LIMIT for h in heights.values()) and width > 0 and aligned
+    report.line("channels", ok,
+                ", ".join(f"{side} {h:.2f} um" for side, h in heights.items()) + f" (limit {CHANNEL_LIMIT:.0f}), "
+                f"strip {width:.2f} um from x = {group.strip.x1:.2f} to {group.strip.x2:.2f} um, "
+                f"group {'aligned' if aligned else 'not aligned'}")
+
+
+def check_spares(report, design, group):
+    spares = [i for i in design.insts if i.getName().startswith(SPARE_PREFIX)]
+    clusters = {i.getName().split("_")[1] for i in spares}
+    outside = [i.getName() for i in spares if not i.isPlaced() or not inside(group.strip, design.box(i))]
+    report.line("spares", bool(spares) and not outside,
+                f"{len(spares)} spare cells in {len(clusters)} clusters, {len(outside)} outside the strip"
+                + (f" ({', '.join(outside[:4])})" if outside else ""))
+
+
+def cut_blockers(design, layer, cut, span, vertical, blocks):
+    """Spans across a cut of the supply shapes, obstructions and blocks that
+    stand on a layer's tracks there."""
+    lo, hi = span
+    shapes = supply_shapes(design, layer) + [b for name, b in design.obstructions if name == layer]
+    shapes += [s for inst in blocks for s in placed_shapes(design, inst, layer)]
+    if vertical:
+        return [(b.x1, b.x2) for b in shapes if b.y1 < cut < b.y2 and b.x1 < hi and lo < b.x2]
+    return [(b.y1, b.y2) for b in shapes if b.x1 < cut < b.x2 and b.y1 < hi and lo < b.y2]
+
+
+def check_tracks_rectangle(report, design, group):
+    points = terminal_points(design, group.strip.center())
+    blocks = [i for i in design.insts if i.getMaster().isBlock() and i.isPlaced()]
+
+    # Channels, cut halfway along: nets with an end beyond the cut in the
+    # channel use its Metal3, Metal5 and TopMetal2 tracks.
+    details = []
+    ok = True
+    for side, channel in group.channels.items():
+        column = [b for b in group.boxes.values() if (b.x2 <= group.strip.x1) == (side == "west")]
+        x = (column[0].x1 + column[0].x2) / 2
+        outer = (lambda p: p[0] < x) if side == "west" else (lambda p: p[0] > x)
+        nets = sum(1 for spots in points.values()
+                   if min(p[0] for p in spots) < x < max(p[0] for p in spots)
+                   and any(channel.y1 <= p[1] <= channel.y2 for p in spots if outer(p)))
+        free = sum(free_tracks(design, layer, (channel.y1, channel.y2), False,
+                               cut_blockers(design, layer, x, (channel.y1, channel.y2), False, blocks))
+                   for layer in ("Metal3", "Metal5", "TopMetal2"))
+        usable = int(TRACK_USE * free)
+        ok = ok and nets <= usable
+        details.append(f"{side} channel {nets} nets on {usable} usable tracks at x = {x:.1f} um")
+    report.line("tracks-chan", ok, ", ".join(details))
+
+    # Strip, cut every 100 um up its height: nets with ends below and above
+    # use its Metal2 and Metal4 tracks, which beside the SRAMs are those of
+    # the side columns.
+    span = (group.strip.x1, group.strip.x2)
+    worst = None
+    cuts = 0
+    y = group.strip.y1 + STRIP_STEP / 2
+    while y < group.strip.y2:
+        nets = sum(1 for spots in points.values() if min(p[1] for p in spots) < y < max(p[1] for p in spots))
+        counts = {layer: free_tracks(design, layer, span, True, cut_blockers(design, layer, y, span, True, blocks))
+                  for layer in ("Metal2", "Metal4")}
+        usable = int(TRACK_USE * sum(counts.values()))
+        cuts += 1
+        if worst is None or nets / max(usable, 1) > worst[0]:
+            worst = (nets / max(usable, 1), y, nets, usable, counts)
+        y += STRIP_STEP
+    ratio, y, nets, usable, counts = worst
+    report.line("tracks-strip", ratio <= 1.0,
+                f"{cuts} cuts, worst at y = {y:.1f} um: {nets} nets on {usable} usable tracks ("
+                + ", ".join(f"{k} {v}" for k, v in counts.items()) + f" free, {TRACK_USE:.0%} usable)")
+
+
+def check_rectangle(report, design, plan, settings, part_design):
+    group = Group(design)
+    check_utilization_rectangle(report, design, plan, part_design, group)
+    check_outline_rectangle(report, design)
+    check_keepouts(report, design, plan, settings)
+    check_pins_rectangle(report, design, group)
+    check_macros(report, design, plan, group.macro_problems)
+    check_chains(report, design, plan)
+    check_layers(report, design, plan, settings, "xcor_rectangle")
+    check_channels_rectangle(report, design, group)
+    check_spares(report, design, group)
+    check_tracks_rectangle(report, design, group)
+    check_tm2_spacing(report, design)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed level and its flow settings to the floorplan plan.")
     parser.add_argument("level", choices=sorted(PLAN))
@@ -764,7 +1058,7 @@ def main():
     report = Report()
     try:
         settings = read_settings(args.flow, args.settings)
-        if args.level == "xcor":
+        if args.level != "corr_part":
             if not args.part_lef or not args.part_def:
                 raise Unreadable("the top level needs --part-lef and --part-def")
             design = Design(load(lefs + srams(plan["srams"]) + [args.part_lef], args.def_file))
@@ -773,21 +1067,24 @@ def main():
             design = Design(load(lefs + srams(plan["srams"]), args.def_file))
             part_design = None
         print(f"floorplan check of {args.level}: {args.def_file}")
-        check_utilization(report, design, plan, args.level, part_design)
-        if args.level == "xcor":
-            check_outline(report, design)
-        check_keepouts(report, design, plan, settings)
-        if args.level == "xcor":
-            check_pins_top(report, design)
+        if args.level == "xcor_rectangle":
+            check_rectangle(report, design, plan, settings, part_design)
         else:
-            check_pins_partition(report, design)
-        check_macros(report, design, plan)
-        check_chains(report, design, plan)
-        check_layers(report, design, plan, settings, args.level)
-        if args.level == "xcor":
-            check_channels(report, design)
-            check_tracks(report, design)
-            check_tm2_spacing(report, design)
+            check_utilization(report, design, plan, args.level, part_design)
+            if args.level == "xcor":
+                check_outline(report, design)
+            check_keepouts(report, design, plan, settings)
+            if args.level == "xcor":
+                check_pins_top(report, design)
+            else:
+                check_pins_partition(report, design)
+            check_macros(report, design, plan)
+            check_chains(report, design, plan)
+            check_layers(report, design, plan, settings, args.level)
+            if args.level == "xcor":
+                check_channels(report, design)
+                check_tracks(report, design)
+                check_tm2_spacing(report, design)
     except Unreadable as fault:
         print(f"cannot check: {fault}")
         sys.exit(2)

@@ -1,0 +1,1 @@
+s/^  CLASS BLOCK ;/  CLASS COVER ;/

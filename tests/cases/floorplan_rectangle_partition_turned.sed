@@ -1,0 +1,1 @@
+/^ *- u_part1 corr_part /s/) S ;/) N ;/
