@@ -94,8 +94,8 @@ $(BUILD)/corr_part/place.png: $(BUILD)/corr_part/picture.stamp
 corr_part-place: $(BUILD)/corr_part/place.png
 	@cat $(BUILD)/corr_part/place.summary
 
-# The README's picture of the partition, generated from its final layout and
-# committed, so that it shows without a build.
+# The partition's picture for its record, generated from its final layout
+# and committed, so that it shows without a build.
 doc/corr_part_layout.png: $(BUILD)/corr_part/final.odb flow/lib/picture.tcl
 	$(call logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/corr_part/final.def PICTURE_FILE=$@ PICTURE_WIDTH=800 \
 	    PICTURE_LEFS="$(CELL_LEFS) $(call SRAM_LEF,1P_256x64_c2_bm_bist)" \

@@ -703,3 +703,87 @@ Figures of run grade133-eco1-1 (``signoff run --record``) beside release
    * - static IR drop, worst rail
      - 0.080%
      - 0.080%
+
+Release 1.4, rectangular derivative
+-----------------------------------
+
+Release 1.4 (``xcor_rectangle``) is release 1.1 for a chip whose serializer
+lies beside the block's east edge. Software sees release 1.1 exactly: ID
+``0x5843_02LL``, the same registers, result stream, ring, resets, pairing
+limit of 300 cycles (2.5 us) and frame timing. The top is release 1.1's RTL
+laid out anew in a rectangle around four copies of release 1.0's hardened
+partition (Cuttack-XCOR plan, Rectangular derivative).
+
+- Outline: a rectangle of 4,298.40 x 1,519.56 um (6,531,677 um2). The top
+  region is a strip 850.08 um wide down the middle, between two columns of
+  two partitions. The LEF is one rectangle with obstructions on every routing
+  layer, and every pin lies on its edge.
+- Supply: the TopMetal2 straps run east-west at 63.07 um and reach both the
+  west and the east edge, where the chip's grid must join them at both ends
+  (the plan's estimate is 0.5% of drop fed from both ends, 2.2% from one).
+- Views in ``build/xcor_rectangle/views/``, with release 1.1's names and
+  constraints (GDS, LEF, Liberty at three corners each written in a session
+  of its own, netlist, SPEF, ``xcor_func.sdc`` and ``xcor_shift.sdc``). The
+  partition's views are release 1.0's, in ``build/corr_part/views/``.
+- Spare cells as in the grade: 22 clusters of 16 gates and a scan flop in the
+  strip, so the top's chain 4 holds 595 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - position and layers
+   * - west, at the channel between ``u_part0`` and ``u_part2``
+     - ``sa_clk``, ``sa_rst_n``, ``sa_fval``, ``sa_lval``, ``sa_data[15:0]``
+     - y = 750.12 to 766.08 um, Metal3 and Metal5
+   * - south, at the strip's west side
+     - ``sb_clk``, ``sb_rst_n``, ``sb_fval``, ``sb_lval``, ``sb_data[15:0]``
+     - x = 1,749.12 to 1,767.36 um, Metal2 and Metal4
+   * - east, at the channel between ``u_part1`` and ``u_part3``
+     - ``res_valid``, ``res_ready``, ``res_last``, ``res_data[31:0]``
+     - y = 750.96 to 765.24 um, Metal3 and Metal5
+   * - north, over the strip
+     - ``core_clk``, ``core_rst_n``, ``ring_*``, ``scan_*``
+     - x = 2,081.16 to 2,218.92 um, TopMetal1
+
+The result port faces the serializer on the east edge. Its 35 pins lie in one
+row at 0.42 um pitch, from south to north ``res_valid``, ``res_ready``,
+``res_last``, then ``res_data[0]`` to ``res_data[31]``, with the layers
+alternating between Metal3 (``res_valid`` first) and Metal5, so that pins on
+one layer stand 0.84 um apart. Pin n (counted from 0 at ``res_valid``) is
+centred at y = 750.96 + 0.42 n um. Each pin is 0.2 um wide and 0.72 um long,
+from the die's east edge inward. Positions are read from the routed top's DEF,
+and the abstract check holds the LEF's pins to them and to this order.
+
+Figures of run rectangle-1 (``signoff run --record``) beside release 1.1's
+(run release-1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.4
+   * - outline
+     - the L, 7,476,888 um2 box
+     - rectangle, 6,531,677 um2
+   * - mean ``core_clk`` arrival at the top's registers, slow / typical / fast
+     - 3.42 / 2.12 / 1.39 ns
+     - 2.72 / 1.72 / 1.15 ns
+   * - result port registers, arrival from the clock tree check, slow
+     - 3.50 to 3.52 ns
+     - 2.69 to 2.73 ns
+   * - setup slack, func, slow / hold slack, fast
+     - +1.640 / +0.069 ns
+     - +1.587 / +0.081 ns
+   * - power over the streaming interval
+     - 95.2 mW
+     - 95.0 mW
+
+Sign-off times the result and ring port budgets against the mean arrival of
+the top's own clock, so the budgets hold as specified. In the chip the block's
+clock arrives about 0.7 ns earlier at slow than release 1.1's, because the
+partitions' clock pins lie within 222 um of the strip's centre and the trunk
+from the north pin is short. A chip that balances the serializer to the
+block's arrival must use release 1.4's figures.

@@ -504,6 +504,11 @@ Revisions
      - ID
      - pairing limit
      - behaviour
+   * - 1.4
+     - ``0x5843_02LL``
+     - 300 cycles, 2.5 us at 8.333 ns
+     - As 1.1, in a rectangular layout for a second chip. Nothing seen at
+       the ports or registers differs from 1.1.
    * - 1.3
      - ``0x5843_03LL``
      - 333 cycles, 2.4975 us at 7.5 ns

@@ -8,6 +8,10 @@ stage is a make target (``corr_part-cts``, ``corr_part-route``,
 ``corr_part-final``, ``corr_part-views``) and rebuilds from a clean build
 folder in about three minutes.
 
+.. figure:: ../doc/corr_part_layout.png
+
+   The partition's final layout.
+
 Flow settings
 -------------
 

@@ -275,3 +275,25 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 117,718 um2, release 1.2's cells
      - grade133_eco1
+   * - rectangle-review
+     - xcor_rectangle
+     - plan review of floorplan A (horizontal strip), not laid out: rejected
+       on lane capacity, 102 nets on 82 tracks each side of the strip
+     - 
+     - 
+     - 
+     - estimate, 102 nets on 82 tracks
+     - 
+     - 
+     - rectangle
+   * - rectangle-1
+     - xcor_rectangle
+     - floorplan B (vertical strip) to GDS; sign-off with --record: SIGNOFF
+       PASS, goals met, every own check passing
+     - +1.587 (flat +0.595)
+     - 0
+     - +0.081 fast (flat +0.007, shift)
+     - 0 (2,091 tracks on the first routes)
+     - 0
+     - 117,981 um2, 50.0% flat placed
+     - rectangle

@@ -95,3 +95,19 @@ xcor_eco1,setup_slack_ns,1.64293
 xcor_eco1,synth_cells,3657
 xcor_eco1,timed_endpoints,5344
 xcor_eco1,wire_length_um,746784
+xcor_rectangle,bench_frame_cycles,540
+xcor_rectangle,bench_stream_end_ns,219183
+xcor_rectangle,bench_stream_start_ns,97199
+xcor_rectangle,cell_area_um2,117981
+xcor_rectangle,core_area_um2,6.40401e+06
+xcor_rectangle,die_area_um2,6.53168e+06
+xcor_rectangle,excepted_endpoints,1124
+xcor_rectangle,exceptions,24
+xcor_rectangle,hold_slack_ns,0.081077
+xcor_rectangle,max_delays_ns,58.333
+xcor_rectangle,period_ns,8.333
+xcor_rectangle,power_mw,95.027
+xcor_rectangle,setup_slack_ns,1.58704
+xcor_rectangle,synth_cells,3625
+xcor_rectangle,timed_endpoints,5388
+xcor_rectangle,wire_length_um,610718

@@ -14,6 +14,8 @@ four times in the L-shaped top `xcor`, and the design holds 19 SRAM macros.
 Release 1.1 adds an 8-bit run number as a functional ECO of release 1.0's top.
 Release 1.2 is its 133 MHz grade (`core_clk` at 7.5 ns), laid out anew with spares.
 Release 1.3 raises the grade's pairing limit to 333 cycles on 17 of those spares.
+Release 1.4 (`xcor_rectangle`) puts release 1.1's top in a rectangle for a chip
+whose serializer lies beside the block's east edge.
 
 ![Layout of the top, releases 1.2 and 1.3](doc/xcor_133_layout.png)
 
@@ -21,6 +23,7 @@ Release 1.3 raises the grade's pairing limit to 333 cycles on 17 of those spares
 
 | release | commit | content | sign-off configuration, build folder |
 |---|---|---|---|
+| 1.4 | (release commit) | release 1.1's function (ID `0x5843_02LL`) at 8.333 ns in a rectangle of 4,298.40 x 1,519.56 um: a strip between two columns of release 1.0's partitions, mirrored so that their pins open into it, result port on the east edge, laid out anew | `signoff/xcor_rectangle.toml`, `build/xcor_rectangle/` |
 | 1.3 | `6cdab20` | pairing limit 333 `core_clk` cycles (2.4975 us at 7.5 ns), ID `0x5843_03LL`; a metal-only ECO of release 1.2's top on its spare cells, no cell added, removed or moved, the partitions unchanged | `signoff/xcor_133_eco1.toml`, `build/xcor_133_eco1/` |
 | 1.2 | `a5959ee` | 133 MHz grade of release 1.1: `core_clk` at 7.5 ns, both levels laid out anew on release 1.1's outline, pins and pin order, spare cells at both levels, no RTL change | `signoff/corr_part_133.toml`, `signoff/xcor_133.toml`, `build/corr_part_133/`, `build/xcor_133/` |
 | 1.1 | `71da7e2` | run number in STATUS bits 23:16 and header word 1 bits 31:24, ID `0x5843_02LL`; an all-layer functional ECO of the top (release 1.0 has no spare cells), the partition unchanged | `signoff/xcor_eco1.toml`, `build/xcor_eco1/` |
@@ -33,8 +36,10 @@ byte. Releases 1.1 and 1.3 are patches (`eco/` and `eco/grade133_eco1/`) that
 make applies to a copy of the sources in the release's build folder, and
 their ECO stages start from the final top of release 1.0 and of release 1.2.
 Release 1.2 runs release 1.0's stage scripts on the grade's netlists and
-constraints through `flow/grade133.mk`. Each release's record describes its
-flow.
+constraints through `flow/grade133.mk`. Release 1.4 synthesizes release
+1.1's patched top anew and lays it out through `flow/xcor/rectangle.mk`,
+with its own floorplan and grid and release 1.0's later stage scripts, on
+release 1.0's partition views. Each release's record describes its flow.
 
 ## Targets and results
 
@@ -42,26 +47,28 @@ Each release's figures come from its release run, which was `make signoff`
 from a clean checkout of the release's commit into an empty build folder,
 followed by `signoff run --release`. The corr_part and release 1.1 columns
 are from run release-1.1, release 1.2's from run release-1.2 and release
-1.3's from run release-1.3. Timing is at the slow corner (1.08 V, 125 C)
+1.3's from run release-1.3. Release 1.4's come from run rectangle-1
+(`signoff run --record` on the final layout, record `runs/rectangle.rst`).
+Timing is at the slow corner (1.08 V, 125 C)
 with 5% derates and the specification's uncertainty unless stated. "Flat"
 figures come from the project's own check across the hierarchy.
 
-| target | limit | corr_part | xcor, release 1.1 | release 1.2: corr_part_133 / xcor_133 | release 1.3: xcor_133_eco1 |
-|---|---|---|---|---|---|
-| core_clk period, setup | 8.333 ns (grade 7.5 ns) | +0.897 ns | +1.640 ns; flat +0.595 ns | +1.045 / +0.953 ns; flat +0.814 ns | +0.957 ns; flat +0.814 ns |
-| hold, both modes, slow/typical/fast | >= 0 | +0.135 ns (fast) | +0.069 ns; flat +0.050 ns (fast) | +0.117 / +0.087 ns (fast); flat +0.034 ns (shift, fast) | +0.087 ns (fast); flat +0.035 ns (shift, fast) |
-| hold-fixing cells | < 10% of cell area | 0.03% (13 cells) | 4.2% (403 cells) | 0.1% (31 cells) / 4.2% (351 cells) | release 1.2's (no cell added) |
-| frame processing (bench_frame_cycles) | <= 600 cycles | 540 | 540 | 541, at 7.5 ns | 541, at 7.5 ns |
-| outline (die_area_um2) | <= 1,303,000 / 7,590,000 um2 | 1,263,448 um2 | 7,476,888 um2 (L's box) | the same, kept from the releases | release 1.2's |
-| utilization | 54% / 50% flat | 55.0% placed, 55.7% routed | 49.5% flat over the L, final | 55.4% placed, 56.1% routed / 49.6% flat, placed | release 1.2's placement |
-| partition channels | <= 20 um | | 19.74, 4.20 and 4.20 um | the same | the same |
-| core_clk insertion, skew (flat) | 5.1 ns, 0.7 ns | 2.04 to 2.09 ns inside, 0.05 ns | 3.19 to 3.63 ns, 0.43 ns | 2.02 to 2.10 ns inside, 0.08 ns / 3.02 to 3.21 ns, 0.19 ns | release 1.2's tree: 3.02 to 3.21 ns, 0.19 ns |
-| sa_clk / sb_clk insertion, skew | 2.7 ns, 0.5 ns | | 2.54 to 2.62 / 1.58 to 1.61 ns, 0.07 / 0.03 ns | 1.86 to 1.90 / 1.29 to 1.33 ns, 0.04 / 0.04 ns | 1.86 to 1.90 / 1.29 to 1.33 ns, 0.04 / 0.04 ns (release 1.2's tree) |
-| ring_clk skew | 0.8 ns | | 0.07 ns | 0.04 ns | 0.04 ns |
-| static IR drop, worst rail | 1.5% a level | 0.064% | 0.077% | 0.075% / 0.080% | 0.080% |
-| TopMetal2 wide-line spacing | 5 um over 50 um | no TopMetal2 | no line over 5 um wide | no TopMetal2 / no line over 5 um wide | no line over 5 um wide |
-| DRC, LVS | clean | clean (main rules) | clean (main and extra rules) | clean (main rules) / clean (main and extra rules) | clean (main and extra rules) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (xcor_eco1; release 1.0's xcor passes too) | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS |
+| target | limit | corr_part | xcor, release 1.1 | release 1.2: corr_part_133 / xcor_133 | release 1.3: xcor_133_eco1 | release 1.4: xcor_rectangle |
+|---|---|---|---|---|---|---|
+| core_clk period, setup | 8.333 ns (grade 7.5 ns) | +0.897 ns | +1.640 ns; flat +0.595 ns | +1.045 / +0.953 ns; flat +0.814 ns | +0.957 ns; flat +0.814 ns | +1.587 ns; flat +0.595 ns |
+| hold, both modes, slow/typical/fast | >= 0 | +0.135 ns (fast) | +0.069 ns; flat +0.050 ns (fast) | +0.117 / +0.087 ns (fast); flat +0.034 ns (shift, fast) | +0.087 ns (fast); flat +0.035 ns (shift, fast) | +0.081 ns (fast); flat +0.007 ns (shift, fast) |
+| hold-fixing cells | < 10% of cell area | 0.03% (13 cells) | 4.2% (403 cells) | 0.1% (31 cells) / 4.2% (351 cells) | release 1.2's (no cell added) | 3.3% (343 cells) |
+| frame processing (bench_frame_cycles) | <= 600 cycles | 540 | 540 | 541, at 7.5 ns | 541, at 7.5 ns | 540 |
+| outline (die_area_um2) | <= 1,303,000 / 7,590,000 um2 (rectangle 6,680,000) | 1,263,448 um2 | 7,476,888 um2 (L's box) | the same, kept from the releases | release 1.2's | 6,531,677 um2, a rectangle (limit 6,680,000) |
+| utilization | 54% / 50% flat | 55.0% placed, 55.7% routed | 49.5% flat over the L, final | 55.4% placed, 56.1% routed / 49.6% flat, placed | release 1.2's placement | 50.0% flat over the rectangle, placed |
+| partition channels | <= 20 um | | 19.74, 4.20 and 4.20 um | the same | the same | 19.74 and 19.74 um |
+| core_clk insertion, skew (flat) | 5.1 ns, 0.7 ns | 2.04 to 2.09 ns inside, 0.05 ns | 3.19 to 3.63 ns, 0.43 ns | 2.02 to 2.10 ns inside, 0.08 ns / 3.02 to 3.21 ns, 0.19 ns | release 1.2's tree: 3.02 to 3.21 ns, 0.19 ns | 2.62 to 2.83 ns, 0.20 ns |
+| sa_clk / sb_clk insertion, skew | 2.7 ns, 0.5 ns | | 2.54 to 2.62 / 1.58 to 1.61 ns, 0.07 / 0.03 ns | 1.86 to 1.90 / 1.29 to 1.33 ns, 0.04 / 0.04 ns | 1.86 to 1.90 / 1.29 to 1.33 ns, 0.04 / 0.04 ns (release 1.2's tree) | 1.98 to 2.00 / 1.01 to 1.04 ns, 0.02 / 0.03 ns |
+| ring_clk skew | 0.8 ns | | 0.07 ns | 0.04 ns | 0.04 ns | 0.02 ns |
+| static IR drop, worst rail | 1.5% a level | 0.064% | 0.077% | 0.075% / 0.080% | 0.080% | 0.067% |
+| TopMetal2 wide-line spacing | 5 um over 50 um | no TopMetal2 | no line over 5 um wide | no TopMetal2 / no line over 5 um wide | no line over 5 um wide | no line over 5 um wide |
+| DRC, LVS | clean | clean (main rules) | clean (main and extra rules) | clean (main rules) / clean (main and extra rules) | clean (main and extra rules) | clean (main and extra rules) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (xcor_eco1; release 1.0's xcor passes too) | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 `bench_frame_cycles` is the time of the workload run's last frame in core
 cycles, from the later of the two sensors' `fval` falls to the first result
@@ -73,6 +80,12 @@ the ECO goals are in each release's record.
 
 ## Status
 
+- Release 1.4 (release commit): xcor_rectangle SIGNOFF PASS in run
+  rectangle-1, with its goals met and every own check passing on its layout
+  (scan shift, reset, clock trees, flat timing, TopMetal2 spacing, floorplan,
+  views and the rectangular abstract, with their self-tests). No target is
+  open and `signoff/pending` is empty. Flat hold in shift at fast is
+  +0.007 ns. Record `runs/rectangle.rst`.
 - Release 1.3 (`6cdab20`): all six configurations SIGNOFF PASS in run
   release-1.3. Record `runs/grade133_eco1.rst`.
 - Release 1.2 (`a5959ee`): all five configurations SIGNOFF PASS in run
@@ -114,34 +127,42 @@ SG13G2 kit in `$PDK_ROOT`.
     make test               # landing checks: function sign-off of every release,
                             # flow to placement, equivalence, early sign-off,
                             # floorplan check
-    make                    # releases 1.0 to 1.3 to GDS, every hand-off view,
+    make                    # releases 1.0 to 1.4 to GDS, every hand-off view,
                             # pictures
     make signoff            # whole sign-off of corr_part, xcor, xcor_eco1,
-                            # corr_part_133, xcor_133 and xcor_133_eco1, and
-                            # the own checks on every release
+                            # corr_part_133, xcor_133, xcor_133_eco1 and
+                            # xcor_rectangle, and the own checks on every
+                            # release
     make record             # whole runs that write runs/signoff.csv anew
     make xcor_eco1-wrap     # release 1.1's run number wrap, 257 runs
     make checks-133-eco1    # the own checks on release 1.3's layout
+    make checks-rectangle   # the own checks on release 1.4's layout
     make grade133-baseline  # release 1.1's layouts timed at 7.5 ns
 
 `make test` is what CI runs (`.ci/run`), and it ends with one `N passed, M
 failed` line. It runs the lock, design, bench and coverage checks of
-releases 1.0, 1.1 and 1.3 and the mutants of release 1.0, the grade's lock
-and design checks, the bench's time for each release with its own bench,
-and the early sign-off of each level of releases 1.0 and 1.2 on its placed
-layout. Release 1.2's bench is release 1.1's on the same sources, so it is
+releases 1.0, 1.1 and 1.3 and the mutants of release 1.0, the lock and
+design checks of releases 1.2 and 1.4, the bench's time for each release
+with its own bench, and the early sign-off of each level of releases 1.0,
+1.2 and 1.4 on its placed layout. Release 1.2's bench is release 1.1's on the same sources, so it is
 not run twice. Release 1.3 changes the function, so its bench runs. Release
 1.1's mutants took 513 s with its other checks and brought CI to 22 minutes,
 over its 20-minute aim, so they run only in `make signoff`, and so do
 release 1.3's. With release 1.3's steps, `.ci/run` passed its 18 steps in
 18.1 minutes from a clean clone of commit `6cdab20` with an empty HOME,
 while run release-1.3 ran beside it. Release 1.3's two steps took 140 s.
+Release 1.4 adds three steps: its lock and design check, its early sign-off
+on the placed layout and its floorplan check. Its bench and design are
+release 1.1's on the same sources, so CI runs release 1.1's bench and
+coverage once for both and does not run them again for release 1.4.
 Build results go to `build/`, which is never committed.
 
 The make targets of each release:
 
 | target | builds or runs |
 |---|---|
+| `xcor_rectangle-final` | release 1.4: synthesis of release 1.1's patched top and the rectangle to GDS, into `build/xcor_rectangle/` (release 1.0's partition views are brought up to date first) |
+| `xcor_rectangle-views`, `xcor_rectangle-signoff`, `checks-rectangle` | release 1.4's hand-off views, sign-off and own checks |
 | `xcor_133_eco1-final` | release 1.3: the patched copy, its synthesis, the cone and its mapping, and the ECO stage, into `build/xcor_133_eco1/` (release 1.2's build is brought up to date first) |
 | `xcor_133_eco1-views`, `xcor_133_eco1-signoff` | release 1.3's hand-off views and sign-off |
 | `xcor_133-final` | release 1.2 at both levels, from the partition's synthesis to the top's GDS, into `build/corr_part_133/` and `build/xcor_133/` |
@@ -170,7 +191,7 @@ the result port, the port budgets, resets and scan.
 | `tb/` | reference model and self-checking testbench |
 | `eco/` | release 1.1's RTL, model and bench patches, and its wrap run; release 1.3's patches in `eco/grade133_eco1/` |
 | `constraints/` | SDC by level and mode, the flow's variants, and the 133 MHz grade's (`*_133_*`) |
-| `flow/` | Tcl stage scripts per level, common procedures in `flow/lib/`, the grade's make rules in `flow/grade133.mk` |
+| `flow/` | Tcl stage scripts per level, common procedures in `flow/lib/`, the grade's make rules in `flow/grade133.mk`, release 1.4's in `flow/xcor/rectangle.mk` |
 | `scripts/` | the project's own checks, and the timing and net comparisons that the records use |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, integration notes, layout pictures |
@@ -178,4 +199,3 @@ the result port, the port budgets, resets and scan.
 | `tools/` | tool names, options and versions |
 | `tests/cases/` | inputs that the project's checks are seen to fail on |
 
-![Layout of the partition](doc/corr_part_layout.png)
