@@ -297,3 +297,16 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 117,981 um2, 50.0% flat placed
      - rectangle
+   * - release-1.4
+     - corr_part, xcor, xcor_eco1, corr_part_133, xcor_133, xcor_133_eco1,
+       xcor_rectangle
+     - make signoff from a clean checkout of 874a40b (49 minutes), then
+       signoff run --release on xcor_rectangle: SIGNOFF PASS on all seven,
+       every own check passing on every release, every final DEF as before
+     - +1.587 (flat +0.595)
+     - 0
+     - +0.081 fast (flat +0.007, shift)
+     - 0
+     - 0
+     - 117,981 um2, 50.0% flat placed
+     - rectangle

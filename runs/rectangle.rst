@@ -189,6 +189,22 @@ checks-rectangle`` passed: scan shift through all eight chains, reset, clock
 trees, flat timing, TopMetal2 spacing, floorplan and its self-test, views,
 and the rectangular abstract and its self-test.
 
+Release run
+-----------
+
+Run release-1.4 was ``make signoff`` from a clean checkout of commit
+``874a40b`` into an empty build folder. It took 49 minutes, rebuilt every
+release, and ran the sign-off command on all seven configurations: corr_part,
+xcor, xcor_eco1, corr_part_133, xcor_133, xcor_133_eco1 and xcor_rectangle
+each ended SIGNOFF PASS with its record compared. The own checks passed on
+every release (``checks``, ``checks-eco1``, ``checks-133``,
+``checks-133-eco1``, and ``checks-rectangle`` with all ten of its checks). ``signoff run
+--release`` then passed on xcor_rectangle. Every level's final DEF repeated
+byte for byte, releases 1.0 to 1.3 and run rectangle-1's included, and a
+following ``make`` left the committed pictures unchanged. CI (``.ci/run``)
+passed its 21 steps in 17.7 minutes from a clean clone of the same commit
+with an empty HOME, beside the release run.
+
 Open points and weaknesses
 --------------------------
 

@@ -23,7 +23,7 @@ whose serializer lies beside the block's east edge.
 
 | release | commit | content | sign-off configuration, build folder |
 |---|---|---|---|
-| 1.4 | (release commit) | release 1.1's function (ID `0x5843_02LL`) at 8.333 ns in a rectangle of 4,298.40 x 1,519.56 um: a strip between two columns of release 1.0's partitions, mirrored so that their pins open into it, result port on the east edge, laid out anew | `signoff/xcor_rectangle.toml`, `build/xcor_rectangle/` |
+| 1.4 | `874a40b` | release 1.1's function (ID `0x5843_02LL`) at 8.333 ns in a rectangle of 4,298.40 x 1,519.56 um: a strip between two columns of release 1.0's partitions, mirrored so that their pins open into it, result port on the east edge, laid out anew | `signoff/xcor_rectangle.toml`, `build/xcor_rectangle/` |
 | 1.3 | `6cdab20` | pairing limit 333 `core_clk` cycles (2.4975 us at 7.5 ns), ID `0x5843_03LL`; a metal-only ECO of release 1.2's top on its spare cells, no cell added, removed or moved, the partitions unchanged | `signoff/xcor_133_eco1.toml`, `build/xcor_133_eco1/` |
 | 1.2 | `a5959ee` | 133 MHz grade of release 1.1: `core_clk` at 7.5 ns, both levels laid out anew on release 1.1's outline, pins and pin order, spare cells at both levels, no RTL change | `signoff/corr_part_133.toml`, `signoff/xcor_133.toml`, `build/corr_part_133/`, `build/xcor_133/` |
 | 1.1 | `71da7e2` | run number in STATUS bits 23:16 and header word 1 bits 31:24, ID `0x5843_02LL`; an all-layer functional ECO of the top (release 1.0 has no spare cells), the partition unchanged | `signoff/xcor_eco1.toml`, `build/xcor_eco1/` |
@@ -47,8 +47,9 @@ Each release's figures come from its release run, which was `make signoff`
 from a clean checkout of the release's commit into an empty build folder,
 followed by `signoff run --release`. The corr_part and release 1.1 columns
 are from run release-1.1, release 1.2's from run release-1.2 and release
-1.3's from run release-1.3. Release 1.4's come from run rectangle-1
-(`signoff run --record` on the final layout, record `runs/rectangle.rst`).
+1.3's from run release-1.3. Release 1.4's come from run release-1.4, whose
+final DEFs repeated those of run rectangle-1 byte for byte (record
+`runs/rectangle.rst`).
 Timing is at the slow corner (1.08 V, 125 C)
 with 5% derates and the specification's uncertainty unless stated. "Flat"
 figures come from the project's own check across the hierarchy.
@@ -80,12 +81,14 @@ the ECO goals are in each release's record.
 
 ## Status
 
-- Release 1.4 (release commit): xcor_rectangle SIGNOFF PASS in run
-  rectangle-1, with its goals met and every own check passing on its layout
-  (scan shift, reset, clock trees, flat timing, TopMetal2 spacing, floorplan,
-  views and the rectangular abstract, with their self-tests). No target is
-  open and `signoff/pending` is empty. Flat hold in shift at fast is
-  +0.007 ns. Record `runs/rectangle.rst`.
+- Release 1.4 (`874a40b`): all seven configurations SIGNOFF PASS in run
+  release-1.4 (`make signoff` from a clean checkout, 49 minutes), and
+  `signoff run --release` passed on xcor_rectangle. Its goals are met and
+  every own check passed on its layout (scan shift, reset, clock trees, flat
+  timing, TopMetal2 spacing, floorplan, views and the rectangular abstract,
+  with their self-tests). Every release's final DEF repeated byte for byte.
+  No target is open and `signoff/pending` is empty. Flat hold in shift at
+  fast is +0.007 ns. Record `runs/rectangle.rst`.
 - Release 1.3 (`6cdab20`): all six configurations SIGNOFF PASS in run
   release-1.3. Record `runs/grade133_eco1.rst`.
 - Release 1.2 (`a5959ee`): all five configurations SIGNOFF PASS in run
@@ -155,6 +158,9 @@ Release 1.4 adds three steps: its lock and design check, its early sign-off
 on the placed layout and its floorplan check. Its bench and design are
 release 1.1's on the same sources, so CI runs release 1.1's bench and
 coverage once for both and does not run them again for release 1.4.
+With them, `.ci/run` passed its 21 steps in 17.7 minutes from a clean clone
+of commit `874a40b` with an empty HOME, while run release-1.4 ran beside it.
+Release 1.4's three steps took 24 s.
 Build results go to `build/`, which is never committed.
 
 The make targets of each release:
