@@ -209,8 +209,8 @@ Second review
        after it.
      - serious
      - ``core_ready`` is synchronized into ``ring_clk``. While it is low the
-       node clears any pending request, drops WRITE and FETCH and sets
-       ``core_dropped``. Every reset is at least 200 ns long.
+       node clears any pending request, drops requests as the interface's
+       Register ring says and sets ``core_dropped``. Every reset is at least 200 ns long.
      - Run ``resets``, checks "core reset: node status" and "second review
        4: START". Run ``sweep``, checks "sweep: core reset at step" (a
        FRAMES write is never replayed) and "second review 4: START at step".

@@ -407,14 +407,12 @@ The interface fixes no order between the four resets. After power-up we
 release them in this order, which avoids dropped packets and a run that ends
 at once:
 
-1. ``sa_rst_n`` and ``sb_rst_n``, with both sensor clocks running. A START
-   taken while a side is still in reset ends at arming with RESET_A or
-   RESET_B.
+1. ``sa_rst_n`` and ``sb_rst_n``, with both sensor clocks running. What a
+   START does while a side is still in reset is in the interface's Resets.
 2. ``core_rst_n``. The core accepts a WRITE or FETCH whose byte 0 is sampled
-   on the first ``ring_clk`` edge after the release, or later. Until the core
-   is ready the ring node drops WRITE and FETCH packets and sets
-   ``core_dropped``, and bit 0 of the node status (``core_ready``) shows when
-   it accepts.
+   on the first ``ring_clk`` edge after the release, or later. Until then the
+   ring node drops requests as the interface's Register ring says, and bit 0
+   of the node status (``core_ready``) shows when it accepts.
 3. ``ring_rst_n``. The node accepts a packet whose byte 0 is sampled on the
    third ``ring_clk`` edge after the release, or later.
 

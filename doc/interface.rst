@@ -134,6 +134,9 @@ together for at least 200 ns (see Run control). In later gaps the two sides may
 be offset within the tolerated lead. Each sensor clock must run whenever its
 side takes part in a run, and across the release of its reset.
 
+Frames are paired by their order after arming, so the sensors must run in step:
+the frames of one exposure end within the pairing limit of each other.
+
 Result port
 -----------
 
@@ -207,9 +210,10 @@ its byte 0 comes at least 8 ``ring_clk`` cycles after the FETCH's byte 7, for
 example with one other packet between them.
 
 While the core domain is in reset, or has not yet signalled that it is ready
-after a reset, the node drops every WRITE and FETCH to a register address other
-than ``0xFFFF``, clears any pending request and sets the sticky flag
-``core_dropped`` in the node status. The node decides at the packet's byte 7,
+after a reset, the node drops every FETCH, and every WRITE to a register
+address other than ``0xFFFF``, clears any pending request, which may already
+have taken effect, and sets the sticky flag ``core_dropped`` in the node
+status. The node decides at the packet's byte 7,
 when it would raise the request. It also drops and flags a WRITE or FETCH whose
 byte 7 arrives before the previous request has completed.
 
@@ -218,7 +222,8 @@ Registers
 
 Register addresses are word addresses. Reserved bits read as 0. Writes to an
 unlisted address are acknowledged and ignored, and a FETCH of CONTROL, of
-``0xFFFF`` or of an unlisted address loads 0 into the staging register.
+``0xFFFF`` or of an unlisted address loads 0 into the staging register. A
+WRITE to a read-only register is ignored at any time and sets no flag.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +247,7 @@ unlisted address are acknowledged and ignored, and a FETCH of CONTROL, of
    * - ``0x0003``
      - FRAMES_DONE
      - R
-     - bits 16:0, frames completed in the current or last run
+     - bits 16:0, frames completed in the current or last run; reset value 0
    * - ``0x0004``
      - ID
      - R
@@ -271,8 +276,9 @@ STATUS bits:
      - sensor side B is armed
    * - 7:4
      - cause
-     - end cause of the last run (table below), set when its result stream
-       starts; 0 before the first run
+     - end cause of the last run (table below), set when the drain starts,
+       two ``core_clk`` cycles before ``res_valid`` rises with the stream's
+       first word; 0 before the first run
    * - 8
      - dropped
      - sticky; a write or FETCH was dropped because a run was busy
@@ -334,8 +340,9 @@ in these steps:
 
 The drain follows the last frame after a fixed time. When frame N - 1 is issued
 as soon as both sides have finished it, the first word of the result stream is
-launched 540 or 541 ``core_clk`` cycles after the later of the two sensor clock
-edges that first sample ``fval`` low at the end of that frame. Which of the two
+launched on the 540th or 541st rising edge of ``core_clk`` after the later of
+the two sensor clock edges that first sample ``fval`` low at the end of that
+frame. Which of the two
 it is depends on where the synchronizers sample the frame end.
 
 The run ends early on any of the causes below. The core then completes the
@@ -376,7 +383,7 @@ Causes count from START until FRAMES_DONE reaches N; a later event, including
 ABORT and a ring reset, has no effect. Overrun and frame errors count only
 while the side reports armed and the run has not yet disarmed it. Both frame
 ends reach the core through synchronizers, so the pairing limit holds to
-within about three ``core_clk`` cycles. Where several
+within three ``core_clk`` cycles either way. Where several
 causes arise in one cycle, the lowest number other than 0 wins, and the first
 cause to arise is kept. ABORT during the drain, or while no run is busy, has no
 effect.
@@ -434,10 +441,11 @@ A partition's words, in order:
 
 1. Level-0 accumulators: ``AB[tau]`` for tau = 0 to LAGS - 1, then ``BA[tau]``
    for tau = 1 to LAGS - 1. Each is two words: bits 31:0, then bits 39:32 in
-   bits 7:0.
+   bits 7:0; the other bits are 0.
 2. Level-1 accumulators in the same order.
 3. Per-pixel sums: for level 0, then level 1; for pixel 0 to 127 of the
-   partition; the A sum, then the B sum. Each is one word, bits 23:0.
+   partition; the A sum, then the B sum. Each is one word, bits 23:0; the
+   other bits are 0.
 
 Partition ``r`` owns A pixels ``128 r`` to ``128 r + 127``; its local pixel
 ``p`` is A pixel ``128 r + p``.
@@ -475,20 +483,22 @@ another domain must see.
      - accepts again
    * - ``core_rst_n``
      - A busy run is discarded and no result stream is sent. ``res_valid`` is
-       low. Both sides disarm. Settings and STATUS return to reset values,
-       and the run number to 0. The map keeps its contents. The ring node drops WRITE and FETCH packets
-       (``core_dropped``) until the core is ready.
+       low. Both sides disarm. Settings, STATUS and FRAMES_DONE return to
+       reset values, and the run number to 0. The map keeps its contents.
+       Until the core is ready the ring node drops requests as Register ring
+       says.
      - a WRITE or FETCH whose byte 0 is sampled on the first ``ring_clk`` edge
        after release, or later
    * - ``sa_rst_n``, ``sb_rst_n``
      - The side disarms and clears its write pointer. If a run is in steps 2
        to 4, it ends with RESET_A or RESET_B and drains. A START taken while a
-       side is in reset therefore ends at step 2 with that cause.
+       side is in reset therefore ends at step 2 with that cause if the reset
+       is still asserted when the clear ends.
      - a START sampled by the core after release arms the side as usual
    * - ``ring_rst_n``
      - The node forwards nothing, and then resumes at the next ``sop``. A
-       pending request is withdrawn; the holding and staging registers keep
-       their contents. A run in steps 1 to 4 ends with RESET_RING and drains.
+       pending request is withdrawn and ``core_dropped`` is cleared; the
+       holding and staging registers keep their contents. A run in steps 1 to 4 ends with RESET_RING and drains.
      - a packet whose byte 0 is sampled on the 3rd ``ring_clk`` edge after
        release, or later
 
