@@ -150,16 +150,16 @@ xcor_133-place: $(G133_TOP)/place.odb
 xcor_133-final: $(G133_TOP)/final.gds
 
 # TOP VIEWS
-# The shift constraints are release 1.0's, handed off whole.
+# The shift mode is release 1.0's, since the grade leaves scan_clk as it was.
 G133_TOP_VIEW_DIR = $(G133_TOP)/views
 G133_TOP_VIEWS    = $(addprefix $(G133_TOP_VIEW_DIR)/,xcor.lef xcor.v xcor.spef xcor_slow.lib xcor_typ.lib xcor_fast.lib \
-                    xcor.gds xcor_func.sdc xcor_shift.sdc)
+                    xcor_shift_slow.lib xcor_shift_typ.lib xcor_shift_fast.lib xcor.gds xcor_func.sdc xcor_shift.sdc)
 
-# $(1) view, $(2) file
+# $(1) view, $(2) file, $(3) log name, $(4) more settings
 define xcor_133_view
 	@mkdir -p $(G133_TOP_VIEW_DIR)
 	$(call logged,BUILD_DIR=$(G133_TOP) NETLIST=$(G133_TOP)/synth.v SDC_FILE=$(XCOR_133_VIEWS_SDC) PART_LEF=$(G133_PART_LEF) \
-	    PART_VIEWS=$(G133_PART_VIEW_DIR) VIEW=$(1) VIEW_FILE=$(2) $(PNR) $(PNR_FLAGS) flow/xcor/views.tcl,$(G133_TOP_VIEW_DIR)/$(1).log)
+	    PART_VIEWS=$(G133_PART_VIEW_DIR) VIEW=$(1) VIEW_FILE=$(2) $(4) $(PNR) $(PNR_FLAGS) flow/xcor/views.tcl,$(G133_TOP_VIEW_DIR)/$(or $(3),$(1)).log)
 endef
 
 $(G133_TOP_VIEW_DIR)/xcor.lef: $(G133_TOP)/final.odb flow/xcor/views.tcl flow/xcor/abstract.tcl
@@ -173,12 +173,13 @@ $(G133_TOP_VIEW_DIR)/xcor_%.lib: $(G133_TOP)/final.odb flow/xcor/views.tcl $(XCO
 $(G133_TOP_VIEW_DIR)/xcor.gds: $(G133_TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(G133_TOP_VIEW_DIR)/xcor_func.sdc: $(XCOR_133_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-$(G133_TOP_VIEW_DIR)/xcor_shift.sdc: $(XCOR_SHIFT_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
+$(G133_TOP_VIEW_DIR)/xcor_shift_%.lib: $(G133_TOP)/final.odb flow/xcor/views.tcl $(XCOR_SHIFT_VIEWS_SDC)
+	$(call xcor_133_view,shift_$*,$@,,SDC_FILE=$(XCOR_SHIFT_VIEWS_SDC))
+$(G133_TOP_VIEW_DIR)/xcor_func.sdc: $(G133_TOP)/final.odb flow/xcor/views.tcl flow/xcor/handoff_sdc.tcl $(XCOR_133_SDC)
+	$(call xcor_133_view,sdc,$@,func_sdc,SOURCE_SDC=$(XCOR_133_SDC))
+$(G133_TOP_VIEW_DIR)/xcor_shift.sdc: $(G133_TOP)/final.odb flow/xcor/views.tcl flow/xcor/handoff_sdc.tcl $(XCOR_133_SHIFT_SDC) \
+                                     $(XCOR_SHIFT_SDC)
+	$(call xcor_133_view,sdc,$@,shift_sdc,SOURCE_SDC=$(XCOR_133_SHIFT_SDC))
 
 xcor_133-views: $(G133_TOP_VIEWS)
 

@@ -3,14 +3,14 @@
 # final layout into its own folder.
 ECO1_VIEW_DIR   = $(ECO1_DIR)/views
 ECO1_VIEWS      = $(addprefix $(ECO1_VIEW_DIR)/,xcor.lef xcor.v xcor.spef xcor_slow.lib xcor_typ.lib xcor_fast.lib \
-                  xcor.gds xcor_func.sdc xcor_shift.sdc)
+                  xcor_shift_slow.lib xcor_shift_typ.lib xcor_shift_fast.lib xcor.gds xcor_func.sdc xcor_shift.sdc)
 ECO1_CHECK_DIR ?= $(ECO1_DIR)/checks
 
-# $(1) view, $(2) file
+# $(1) view, $(2) file, $(3) log name, $(4) more settings
 define eco1_view
 	@mkdir -p $(ECO1_VIEW_DIR)
 	$(call logged,BUILD_DIR=$(ECO1_DIR) NETLIST=$(ECO1_DIR)/synth.v SDC_FILE=$(XCOR_VIEWS_SDC) PART_LEF=$(XCOR_PART_LEF) \
-	    PART_VIEWS=$(XCOR_PART_VIEWS) VIEW=$(1) VIEW_FILE=$(2) $(PNR) $(PNR_FLAGS) flow/xcor/views.tcl,$(ECO1_VIEW_DIR)/$(1).log)
+	    PART_VIEWS=$(XCOR_PART_VIEWS) VIEW=$(1) VIEW_FILE=$(2) $(4) $(PNR) $(PNR_FLAGS) flow/xcor/views.tcl,$(ECO1_VIEW_DIR)/$(or $(3),$(1)).log)
 endef
 
 $(ECO1_VIEW_DIR)/xcor.lef: $(ECO1_DIR)/final.odb flow/xcor/views.tcl flow/xcor/abstract.tcl
@@ -24,9 +24,10 @@ $(ECO1_VIEW_DIR)/xcor_%.lib: $(ECO1_DIR)/final.odb flow/xcor/views.tcl $(XCOR_VI
 $(ECO1_VIEW_DIR)/xcor.gds: $(ECO1_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(ECO1_VIEW_DIR)/xcor_%.sdc: constraints/xcor_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(ECO1_VIEW_DIR)/xcor_shift_%.lib: $(ECO1_DIR)/final.odb flow/xcor/views.tcl $(XCOR_SHIFT_VIEWS_SDC)
+	$(call eco1_view,shift_$*,$@,,SDC_FILE=$(XCOR_SHIFT_VIEWS_SDC))
+$(ECO1_VIEW_DIR)/xcor_%.sdc: $(ECO1_DIR)/final.odb flow/xcor/views.tcl flow/xcor/handoff_sdc.tcl constraints/xcor_%.sdc
+	$(call eco1_view,sdc,$@,$*_sdc,SOURCE_SDC=constraints/xcor_$*.sdc)
 
 .PHONY: xcor_eco1-views check-views-eco1 check-abstract-eco1
 

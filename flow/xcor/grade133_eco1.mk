@@ -101,13 +101,13 @@ xcor_133_eco1-final: $(G133E_DIR)/final.gds $(G133E_DIR)/scan_chains.txt
 # layout into its own folder.
 G133E_VIEW_DIR = $(G133E_DIR)/views
 G133E_VIEWS    = $(addprefix $(G133E_VIEW_DIR)/,xcor.lef xcor.v xcor.spef xcor_slow.lib xcor_typ.lib xcor_fast.lib \
-                 xcor.gds xcor_func.sdc xcor_shift.sdc)
+                 xcor_shift_slow.lib xcor_shift_typ.lib xcor_shift_fast.lib xcor.gds xcor_func.sdc xcor_shift.sdc)
 
-# $(1) view, $(2) file
+# $(1) view, $(2) file, $(3) log name, $(4) more settings
 define xcor_133_eco1_view
 	@mkdir -p $(G133E_VIEW_DIR)
 	$(call logged,BUILD_DIR=$(G133E_DIR) NETLIST=$(G133E_DIR)/synth.v SDC_FILE=$(XCOR_133_VIEWS_SDC) PART_LEF=$(G133_PART_LEF) \
-	    PART_VIEWS=$(G133_PART_VIEW_DIR) VIEW=$(1) VIEW_FILE=$(2) $(PNR) $(PNR_FLAGS) flow/xcor/views.tcl,$(G133E_VIEW_DIR)/$(1).log)
+	    PART_VIEWS=$(G133_PART_VIEW_DIR) VIEW=$(1) VIEW_FILE=$(2) $(4) $(PNR) $(PNR_FLAGS) flow/xcor/views.tcl,$(G133E_VIEW_DIR)/$(or $(3),$(1)).log)
 endef
 
 $(G133E_VIEW_DIR)/xcor.lef: $(G133E_DIR)/final.odb flow/xcor/views.tcl flow/xcor/abstract.tcl
@@ -121,12 +121,13 @@ $(G133E_VIEW_DIR)/xcor_%.lib: $(G133E_DIR)/final.odb flow/xcor/views.tcl $(XCOR_
 $(G133E_VIEW_DIR)/xcor.gds: $(G133E_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(G133E_VIEW_DIR)/xcor_func.sdc: $(XCOR_133_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-$(G133E_VIEW_DIR)/xcor_shift.sdc: $(XCOR_SHIFT_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
+$(G133E_VIEW_DIR)/xcor_shift_%.lib: $(G133E_DIR)/final.odb flow/xcor/views.tcl $(XCOR_SHIFT_VIEWS_SDC)
+	$(call xcor_133_eco1_view,shift_$*,$@,,SDC_FILE=$(XCOR_SHIFT_VIEWS_SDC))
+$(G133E_VIEW_DIR)/xcor_func.sdc: $(G133E_DIR)/final.odb flow/xcor/views.tcl flow/xcor/handoff_sdc.tcl $(XCOR_133_SDC)
+	$(call xcor_133_eco1_view,sdc,$@,func_sdc,SOURCE_SDC=$(XCOR_133_SDC))
+$(G133E_VIEW_DIR)/xcor_shift.sdc: $(G133E_DIR)/final.odb flow/xcor/views.tcl flow/xcor/handoff_sdc.tcl $(XCOR_133_SHIFT_SDC) \
+                                  $(XCOR_SHIFT_SDC)
+	$(call xcor_133_eco1_view,sdc,$@,shift_sdc,SOURCE_SDC=$(XCOR_133_SHIFT_SDC))
 
 xcor_133_eco1-views: $(G133E_VIEWS)
 

@@ -52,17 +52,17 @@ xcor_rectangle-final: $(RECT_TOP)/final.gds
 .PHONY: xcor_rectangle-floorplan xcor_rectangle-place xcor_rectangle-final
 
 # VIEWS
-# The shift constraints are release 1.0's, handed off whole.
+# The constraints are release 1.1's, with this layout's reference registers.
 RECT_VIEW_DIR = $(RECT_TOP)/views
 RECT_VIEWS    = $(addprefix $(RECT_VIEW_DIR)/,xcor.lef xcor.v xcor.spef xcor_slow.lib xcor_typ.lib xcor_fast.lib \
-                xcor.gds xcor_func.sdc xcor_shift.sdc)
+                xcor_shift_slow.lib xcor_shift_typ.lib xcor_shift_fast.lib xcor.gds xcor_func.sdc xcor_shift.sdc)
 
-# $(1) view, $(2) file
+# $(1) view, $(2) file, $(3) log name, $(4) more settings
 define xcor_rectangle_view
 	@mkdir -p $(RECT_VIEW_DIR)
 	$(call logged,BUILD_DIR=$(RECT_TOP) NETLIST=$(RECT_TOP)/synth.v SDC_FILE=$(XCOR_VIEWS_SDC) PART_LEF=$(RECT_PART_LEF) \
 	    PART_VIEWS=$(RECT_PART_VIEWS) ABSTRACT_SCRIPT=abstract_rectangle.tcl VIEW=$(1) VIEW_FILE=$(2) \
-	    $(PNR) $(PNR_FLAGS) flow/xcor/views.tcl,$(RECT_VIEW_DIR)/$(1).log)
+	    $(4) $(PNR) $(PNR_FLAGS) flow/xcor/views.tcl,$(RECT_VIEW_DIR)/$(or $(3),$(1)).log)
 endef
 
 $(RECT_VIEW_DIR)/xcor.lef: $(RECT_TOP)/final.odb flow/xcor/views.tcl flow/xcor/abstract_rectangle.tcl
@@ -76,12 +76,12 @@ $(RECT_VIEW_DIR)/xcor_%.lib: $(RECT_TOP)/final.odb flow/xcor/views.tcl $(XCOR_VI
 $(RECT_VIEW_DIR)/xcor.gds: $(RECT_TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(RECT_VIEW_DIR)/xcor_func.sdc: $(XCOR_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-$(RECT_VIEW_DIR)/xcor_shift.sdc: $(XCOR_SHIFT_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
+$(RECT_VIEW_DIR)/xcor_shift_%.lib: $(RECT_TOP)/final.odb flow/xcor/views.tcl $(XCOR_SHIFT_VIEWS_SDC)
+	$(call xcor_rectangle_view,shift_$*,$@,,SDC_FILE=$(XCOR_SHIFT_VIEWS_SDC))
+$(RECT_VIEW_DIR)/xcor_func.sdc: $(RECT_TOP)/final.odb flow/xcor/views.tcl flow/xcor/handoff_sdc.tcl $(XCOR_SDC)
+	$(call xcor_rectangle_view,sdc,$@,func_sdc,SOURCE_SDC=$(XCOR_SDC))
+$(RECT_VIEW_DIR)/xcor_shift.sdc: $(RECT_TOP)/final.odb flow/xcor/views.tcl flow/xcor/handoff_sdc.tcl $(XCOR_SHIFT_SDC)
+	$(call xcor_rectangle_view,sdc,$@,shift_sdc,SOURCE_SDC=$(XCOR_SHIFT_SDC))
 
 xcor_rectangle-views: $(RECT_VIEWS)
 

@@ -1,31 +1,34 @@
-# Abstract, netlist, extracted wires and one Liberty view a corner of the
-# final layout, and the sign-off constraints, in build/xcor/views/.
-XCOR_VIEWS_SDC = constraints/xcor_views.sdc
-XCOR_VIEW_DIR  = $(BUILD)/xcor/views
-XCOR_VIEWS     = $(addprefix $(XCOR_VIEW_DIR)/,xcor.lef xcor.v xcor.spef xcor_slow.lib xcor_typ.lib xcor_fast.lib \
-                 xcor.gds xcor_func.sdc xcor_shift.sdc)
+# Abstract, netlist, extracted wires and Liberty views of the final layout, a
+# corner a file in each mode, and constraints for the netlist and wires, in
+# build/xcor/views/.
+XCOR_VIEWS_SDC       = constraints/xcor_views.sdc
+XCOR_SHIFT_VIEWS_SDC = constraints/xcor_shift_views.sdc
+XCOR_VIEW_DIR        = $(BUILD)/xcor/views
+XCOR_VIEWS           = $(addprefix $(XCOR_VIEW_DIR)/,xcor.lef xcor.v xcor.spef xcor_slow.lib xcor_typ.lib xcor_fast.lib \
+                       xcor_shift_slow.lib xcor_shift_typ.lib xcor_shift_fast.lib xcor.gds xcor_func.sdc xcor_shift.sdc)
 
-# $(1) view, $(2) file
+# $(1) view, $(2) file, $(3) log name, $(4) more settings
 define xcor_view
 	@mkdir -p $(XCOR_VIEW_DIR)
 	$(call logged,BUILD_DIR=$(BUILD)/xcor NETLIST=$(XCOR_NETLIST) SDC_FILE=$(XCOR_VIEWS_SDC) PART_LEF=$(XCOR_PART_LEF) \
-	    PART_VIEWS=$(XCOR_PART_VIEWS) VIEW=$(1) VIEW_FILE=$(2) $(PNR) $(PNR_FLAGS) flow/xcor/views.tcl,$(XCOR_VIEW_DIR)/$(1).log)
+	    PART_VIEWS=$(XCOR_PART_VIEWS) VIEW=$(1) VIEW_FILE=$(2) $(4) $(PNR) $(PNR_FLAGS) flow/xcor/views.tcl,$(XCOR_VIEW_DIR)/$(3).log)
 endef
 
 $(XCOR_VIEW_DIR)/xcor.lef: $(BUILD)/xcor/final.odb flow/xcor/views.tcl flow/xcor/abstract.tcl
-	$(call xcor_view,lef,$@)
+	$(call xcor_view,lef,$@,lef)
 $(XCOR_VIEW_DIR)/xcor.v: $(BUILD)/xcor/final.odb flow/xcor/views.tcl
-	$(call xcor_view,netlist,$@)
+	$(call xcor_view,netlist,$@,netlist)
 $(XCOR_VIEW_DIR)/xcor.spef: $(BUILD)/xcor/final.odb flow/xcor/views.tcl
-	$(call xcor_view,spef,$@)
+	$(call xcor_view,spef,$@,spef)
 $(XCOR_VIEW_DIR)/xcor_%.lib: $(BUILD)/xcor/final.odb flow/xcor/views.tcl $(XCOR_VIEWS_SDC)
-	$(call xcor_view,$*,$@)
+	$(call xcor_view,$*,$@,$*)
+$(XCOR_VIEW_DIR)/xcor_shift_%.lib: $(BUILD)/xcor/final.odb flow/xcor/views.tcl $(XCOR_SHIFT_VIEWS_SDC)
+	$(call xcor_view,shift_$*,$@,shift_$*,SDC_FILE=$(XCOR_SHIFT_VIEWS_SDC))
 $(XCOR_VIEW_DIR)/xcor.gds: $(BUILD)/xcor/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(XCOR_VIEW_DIR)/xcor_%.sdc: constraints/xcor_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(XCOR_VIEW_DIR)/xcor_%.sdc: $(BUILD)/xcor/final.odb flow/xcor/views.tcl flow/xcor/handoff_sdc.tcl constraints/xcor_%.sdc
+	$(call xcor_view,sdc,$@,$*_sdc,SOURCE_SDC=constraints/xcor_$*.sdc)
 
 .PHONY: xcor-views
 xcor-views: $(XCOR_VIEWS)

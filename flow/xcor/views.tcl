@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 set view $::env(VIEW)
 set file $::env(VIEW_FILE)
-set corners [expr {$view in {slow typ fast} ? $view : "slow"}]
+set corners [expr {[regexp {(slow|typ|fast)$} $view corner] ? $corner : "slow"}]
+# The register nearest the mean clock arrival is chosen against every corner, as sign-off chooses it.
+if {$view eq "sdc"} { set corners {slow typ fast} }
 read_views $corners
 read_db $build_dir/final.odb
 
@@ -22,6 +24,10 @@ switch $view {
     spef {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $file
+    }
+    sdc {
+        source [file join [file dirname [info script]] handoff_sdc.tcl]
+        write_handoff_sdc $::env(SOURCE_SDC) $file
     }
     default {
         read_sdc $sdc_file
