@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 
 from check_session import CannotRun, last_error, run
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_views.tcl")
+SDC_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_views_sdc.tcl")
 CORNERS = ["slow", "typ", "fast"]
+MODES = ["func", "shift"]
 DESIGN = "xcor"
 
 # Both timings see an ideal clock edge and no external load, which is the
@@ -19,9 +23,15 @@ DESIGN = "xcor"
 LIMIT_NS = 0.020
 LIMIT_SHARE = 0.05
 
-# Ports that must have arcs, by glob. Clock ports have none.
-CHECKED_INPUTS = ["res_ready", "sa_*", "sb_*", "ring_in_*"]
-CHECKED_OUTPUTS = ["res_*", "ring_out_*"]
+# Port slacks with the hand-off constraints against sign-off's own.
+SLACK_LIMIT_NS = 0.100  # twice the good files' 50 ps (shift, slow) from a register chosen over three corners, not one
+
+# Ports that must have arcs in each mode, by glob and direction, and the
+# clock they must be related to, any if None. Clock ports have none.
+REQUIRED_ARCS = {
+    "func": ({"input": ["res_ready", "sa_*", "sb_*", "ring_in_*"], "output": ["res_*", "ring_out_*"]}, None),
+    "shift": ({"input": ["scan_in"], "output": ["scan_out"]}, "scan_clk"),
+}
 CLOCK_PORTS = ["core_clk", "sa_clk", "sb_clk", "ring_clk", "scan_clk"]
 ARC_KINDS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "output"}
 CLOCK_ARCS = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
@@ -35,7 +45,7 @@ class Report:
     def line(self, name, ok, detail):
         self.count += 1
         self.misses += not ok
-        print(f"{name:<30} {'ok' if ok else 'MISS':<5} {detail}")
+        print(f"{name:<36} {'ok' if ok else 'MISS':<5} {detail}")
 
 
 def read_text(path):
@@ -86,6 +96,10 @@ def compare_ports(report, view, ports, reference):
     detail = f"{len(reference)} ports ({buses} buses) with the DEF's names, directions and widths"
     report.line(f"ports {view}", not faults, ", ".join(faults[:6]) + (" and more" if len(faults) > 6 else "")
                 if faults else detail)
+
+
+def library_name(mode, corner):
+    return f"{DESIGN}_{corner}.lib" if mode == "func" else f"{DESIGN}_{mode}_{corner}.lib"
 
 
 # LAYOUT
@@ -385,6 +399,78 @@ def check_sdc(report, path, bits):
                 if patterns else "no get_ports in the constraints")
 
 
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency", "set_clock_transition",
+    "set_propagated_clock", "set_case_analysis", "set_driving_cell", "set_input_transition", "set_load",
+    "set_timing_derate", "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path",
+    "set_multicycle_path", "set_clock_groups", "set_max_transition", "set_max_capacitance", "set_max_fanout",
+    "set_disable_timing", "group_path", "set_units", "current_design"}
+FILE_NAME = re.compile(r"^(/|~|\.\.?/)|\.(tcl|sdc|lib|v|spef|lef|def|odb|db)$")
+
+
+def sdc_statements(path):
+    """Commands with their continuation lines joined, by first line number."""
+    statements = []
+    pending = None
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if pending:
+            pending = (pending[0], pending[1][:-1] + " " + line)
+        else:
+            pending = (number, line)
+        if not pending[1].endswith("\\"):
+            statements.append(pending)
+            pending = None
+    if pending:
+        statements.append(pending)
+    return [(number, text.strip()) for number, text in statements
+            if text.strip() and not text.lstrip().startswith("#")]
+
+
+def plain_fault(text):
+    """Why a constraint is not plain SDC, or None. Braces quote, so a $ in a
+    braced instance name is no variable."""
+    command = text.split()[0]
+    outside = re.sub(r"\{[^{}]*\}", "{}", text)
+    if command not in SDC_COMMANDS:
+        return f"{command} is no SDC command"
+    if "{*}" in text:
+        return "it expands a list with {*}"
+    if "::" in text:
+        return "it names a Tcl namespace"
+    if "$" in outside:
+        return "it reads a variable"
+    if re.search(r"\bsource\b", outside):
+        return "it sources a file"
+    named = [word for word in re.split(r"[\s\[\]{}]+", text) if FILE_NAME.search(word)]
+    if named:
+        return f"it names the file {named[0]}"
+    return None
+
+
+def check_plain(report, path):
+    statements = sdc_statements(path)
+    for number, text in statements:
+        fault = plain_fault(text)
+        if fault:
+            report.line(f"plain {os.path.basename(path)}", False,
+                        f"line {number}, {fault}: {text[:70]}{' ...' if len(text) > 70 else ''}")
+            return
+    report.line(f"plain {os.path.basename(path)}", bool(statements),
+                f"{len(statements)} commands, each a standard SDC command without variables, files or Tcl"
+                if statements else "no commands")
+
+
+def sdc_clocks(path):
+    clocks = set()
+    for _, text in sdc_statements(path):
+        if text.split()[0] in ("create_clock", "create_generated_clock"):
+            named = re.search(r"-name\s+(\{[^}]*\}|\S+)", text)
+            port = re.search(r"\[get_ports\s+(\{[^}]*\}|[^\s\]]+)\]\s*$", text)
+            if named or port:
+                clocks.add((named or port).group(1).strip("{}"))
+    return clocks
+
+
 # TIMING
 def read_figures(path):
     if not os.path.isfile(path):
@@ -395,9 +481,13 @@ def read_figures(path):
     figures = {}
     for line in lines[:-1]:
         words = line.split()
-        if len(words) != 5:
+        try:
+            value = None if words[-1] == "none" else float(words[-1])
+        except (IndexError, ValueError):
+            value = math.nan
+        if len(words) < 2 or (value is not None and not math.isfinite(value)):
             raise CannotRun(f"{path}: cannot read the line '{line}'")
-        figures[tuple(words[:4])] = None if words[4] == "none" else float(words[4])
+        figures[tuple(words[:-1])] = value
     return figures
 
 
@@ -411,20 +501,40 @@ def write_wrapper(path, ports):
                   f"\n  {DESIGN} u_view (\n{connections}\n  );\nendmodule\n")
 
 
-def session(args, step, corner, env):
-    stem = os.path.join(args.work, f"{corner}-{step}")
-    if os.path.exists(stem + ".txt"):
-        os.remove(stem + ".txt")
-    env = dict(env, CHECK_STEP=step, CHECK_CORNER=corner, CHECK_FIGURES=stem + ".txt", CHECK_SDC=args.sdc,
-               CHECK_ARCS=os.path.join(args.work, f"{corner}-arcs.txt"))
-    tool = args.sta if step == "model" else args.tool
-    status = run(tool, stem + ".log", args.timeout, env=env, script=SCRIPT)
-    if status != 0 or not os.path.isfile(stem + ".txt"):
-        raise CannotRun(f"the {corner} {step} session failed: {last_error(stem + '.log')}")
-    return read_figures(stem + ".txt")
+class Session:
+    """One tool session writing figures. Sessions that run alone are given
+    the router's own threads, the others share --jobs."""
+
+    def __init__(self, args, name, command, script, env, alone=False):
+        self.name = name
+        self.stem = os.path.join(args.work, name)
+        self.command = command
+        self.script = script
+        self.env = dict(env, CHECK_FIGURES=self.stem + ".txt")
+        self.timeout = args.timeout
+        self.alone = alone
+
+    def run(self):
+        if os.path.exists(self.stem + ".txt"):
+            os.remove(self.stem + ".txt")
+        status = run(self.command, self.stem + ".log", self.timeout, env=self.env, script=self.script)
+        if status != 0 or not os.path.isfile(self.stem + ".txt"):
+            raise CannotRun(f"the {self.name} session failed: {last_error(self.stem + '.log')}")
+        return read_figures(self.stem + ".txt")
 
 
-def check_arcs(report, args, corner, library_path, ports, arcs, signal_bits):
+def run_sessions(args, sessions):
+    figures = {session.name: session.run() for session in sessions if session.alone}
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        running = {session.name: pool.submit(session.run) for session in sessions if not session.alone}
+    figures.update({name: future.result() for name, future in running.items()})
+    return figures
+
+
+# ARCS
+def arc_sessions(report, args, mode, corner, library_path, ports, arcs, signal_bits):
+    view = corner if mode == "func" else f"{mode}_{corner}"
+    sdc = args.sdc if mode == "func" else args.shift_sdc
     wanted = []
     others = set()
     for bit, groups in sorted(arcs.items()):
@@ -437,47 +547,120 @@ def check_arcs(report, args, corner, library_path, ports, arcs, signal_bits):
                 others.add(f"{group.attributes.get('timing_type')} at {bit}")
     wanted = sorted(set(wanted))
 
+    patterns, clock = REQUIRED_ARCS[mode]
     for bit, direction in sorted(signal_bits.items()):
-        patterns, kinds = (CHECKED_OUTPUTS, ["output"]) if direction == "output" else (CHECKED_INPUTS, ["setup", "hold"])
-        if bit in CLOCK_PORTS or not any(fnmatch.fnmatchcase(bus_of(bit)[0], pattern) for pattern in patterns):
+        direction = "output" if direction == "output" else "input"
+        if bit in CLOCK_PORTS or not any(fnmatch.fnmatchcase(bus_of(bit)[0], glob) for glob in patterns[direction]):
             continue
-        for kind in kinds:
-            if not any(arc[0] == kind and arc[1] == bit for arc in wanted):
-                report.line(f"{kind} {corner} {bit}", False, f"no {kind} arc in {library_path}")
-    if others:
-        report.line(f"arcs {corner}", False, f"not compared: {', '.join(sorted(others)[:4])}")
+        for kind in ["output"] if direction == "output" else ["setup", "hold"]:
+            if not any(arc[:2] == (kind, bit) and clock in (None, arc[2]) for arc in wanted):
+                report.line(f"{kind} {view} {bit}", False,
+                            f"no {kind} arc{f' from {clock}' if clock else ''} in {library_path}")
 
-    with open(os.path.join(args.work, f"{corner}-arcs.txt"), "w") as out:
+    # Arcs of a clock that the mode does not define cannot be timed.
+    clocks = sdc_clocks(sdc)
+    stray = sorted({arc[2] for arc in wanted} - clocks)
+    faults = sorted(others)[:4]
+    if stray:
+        faults.insert(0, f"arcs from {', '.join(stray)}, which {os.path.basename(sdc)} does not define")
+        wanted = [arc for arc in wanted if arc[2] in clocks]
+    if faults:
+        report.line(f"arcs {view}", False, f"not compared: {', '.join(faults)}")
+
+    arcs_path = os.path.join(args.work, f"{view}-arcs.txt")
+    with open(arcs_path, "w") as out:
         out.writelines(f"{kind} {bit} {clock}\n" for kind, bit, clock in wanted)
-    wrapper = os.path.join(args.work, f"{corner}-wrapper.v")
+    wrapper = os.path.join(args.work, f"{view}-wrapper.v")
     write_wrapper(wrapper, ports)
-    model = session(args, "model", corner, {"CHECK_LIBERTY": library_path, "CHECK_WRAPPER": wrapper})
-    layout = session(args, "layout", corner, {
-        "CHECK_DB": args.db, "CHECK_PART_LEF": os.path.join(args.part_views, "corr_part.lef"),
-        "CHECK_PART_LIB": os.path.join(args.part_views, f"corr_part_{corner}.lib")})
+    common = {"CHECK_CORNER": corner, "CHECK_SDC": sdc, "CHECK_ARCS": arcs_path}
+    model = dict(common, CHECK_STEP="model", CHECK_LIBERTY=library_path, CHECK_WRAPPER=wrapper)
+    layout = dict(common, CHECK_STEP="layout", CHECK_DB=args.db,
+                  CHECK_PART_LEF=os.path.join(args.part_views, "corr_part.lef"),
+                  CHECK_PART_LIB=os.path.join(args.part_views, f"corr_part_{corner}.lib"))
+    return view, [Session(args, f"{view}-model", args.sta, SCRIPT, model),
+                  Session(args, f"{view}-layout", args.tool, SCRIPT, layout, alone=True)]
 
+
+def compare_arcs(report, view, model, layout):
     # One line for each port and arc, with its worst bit and edge.
     results = defaultdict(list)
     for key, value in sorted(model.items()):
+        if len(key) != 4 or key not in layout:
+            raise CannotRun(f"the {view} layout session gave no {' '.join(key)}")
         name, bit, clock, edge = key
-        if key not in layout:
-            raise CannotRun(f"the layout session gave no {' '.join(key)}")
         results[(name, bus_of(bit)[0], clock)].append((bit, edge, value, layout[key]))
     for (name, port, clock), all_items in sorted(results.items()):
         faults = [item for item in all_items if (item[2] is None) != (item[3] is None)]
         items = [item for item in all_items if item[2] is not None and item[3] is not None]
         if faults or not items:
-            bit, edge, view, reference = (faults or all_items)[0]
-            side = "either" if not faults else "the view" if view is None else "the layout"
-            report.line(f"{name} {corner} {port}", False, f"{bit} {edge} from {clock} has no path through {side}")
+            bit, edge, view_value, reference = (faults or all_items)[0]
+            side = "either" if not faults else "the view" if view_value is None else "the layout"
+            report.line(f"{name} {view} {port}", False, f"{bit} {edge} from {clock} has no path through {side}")
             continue
         limits = [max(LIMIT_NS, LIMIT_SHARE * abs(reference)) for _, _, _, reference in items]
         worst = max(range(len(items)), key=lambda i: abs(items[i][2] - items[i][3]) - limits[i])
-        bit, edge, view, reference = items[worst]
-        ok = all(abs(view - reference) <= limit for (_, _, view, reference), limit in zip(items, limits))
-        report.line(f"{name} {corner} {port}", ok,
-                    f"{clock}, {len({item[0] for item in items})} bits, worst {bit} {edge}: view {view:.3f} ns, layout "
-                    f"{reference:.3f} ns, difference {view - reference:+.3f} ns (limit {limits[worst]:.3f} ns)")
+        bit, edge, view_value, reference = items[worst]
+        ok = all(abs(value - reference) <= limit for (_, _, value, reference), limit in zip(items, limits))
+        report.line(f"{name} {view} {port}", ok,
+                    f"{clock}, {len({item[0] for item in items})} bits, worst {bit} {edge}: view {view_value:.3f} ns, "
+                    f"layout {reference:.3f} ns, difference {view_value - reference:+.3f} ns "
+                    f"(limit {limits[worst]:.3f} ns)")
+
+
+# CONSTRAINTS
+def sdc_sessions(args, views, mode, corner):
+    common = {"CHECK_CORNER": corner, "CHECK_PART_LIB": os.path.join(args.part_views, f"corr_part_{corner}.lib"),
+              "CHECK_NETLIST": views[f"{DESIGN}.v"], "CHECK_SPEF": views[f"{DESIGN}.spef"]}
+    messages = os.path.join(args.work, f"{mode}_{corner}-handoff-sdc.log")
+    if os.path.exists(messages):
+        os.remove(messages)
+    signoff = args.signoff_func_sdc if mode == "func" else args.signoff_shift_sdc
+    return [Session(args, f"{mode}_{corner}-handoff", args.sta, SDC_SCRIPT, dict(
+                common, CHECK_ORDER="handoff", CHECK_SDC=views[f"{DESIGN}_{mode}.sdc"], CHECK_SDC_LOG=messages)),
+            Session(args, f"{mode}_{corner}-signoff", args.sta, SDC_SCRIPT, dict(
+                common, CHECK_ORDER="signoff", CHECK_SDC=signoff))]
+
+
+def check_read(report, args, path, mode):
+    """The hand-off file read alone must give no warning or error."""
+    messages = []
+    for corner in CORNERS:
+        log = os.path.join(args.work, f"{mode}_{corner}-handoff-sdc.log")
+        if not os.path.isfile(log):
+            raise CannotRun(f"the {mode}_{corner}-handoff session kept no messages of {path}")
+        messages += [(corner, line.strip()) for line in open(log, errors="replace")
+                     if re.match(r"\s*\[?(warning|error)", line, re.IGNORECASE)]
+    report.line(f"read {os.path.basename(path)}", not messages,
+                f"{len(messages)} warnings or errors, first at {messages[0][0]}: {messages[0][1][:90]}" if messages
+                else f"read alone with the netlist, SPEF and Liberty at {', '.join(CORNERS)} without a warning")
+
+
+def compare_slacks(report, name, corner, handoff, signoff):
+    if set(handoff) != set(signoff):
+        raise CannotRun(f"the {name} {corner} sessions timed different ports")
+    results = defaultdict(list)
+    for (delay, bit), value in sorted(handoff.items()):
+        results[(delay, bus_of(bit)[0])].append((bit, value, signoff[(delay, bit)]))
+    worst_difference = 0.0
+    for (delay, port), all_items in sorted(results.items()):
+        line = f"slack_{delay} {name} {corner} {port}"
+        faults = [item for item in all_items if (item[1] is None) != (item[2] is None)]
+        items = [item for item in all_items if item[1] is not None and item[2] is not None]
+        if faults:
+            bit, handoff_slack, signoff_slack = faults[0]
+            report.line(line, False, f"{bit} has constrained paths only with "
+                        f"{'the hand-off' if signoff_slack is None else 'the sign-off'} constraints")
+            continue
+        if not items:
+            report.line(line, True, "no constrained path with either constraints")
+            continue
+        bit, handoff_slack, signoff_slack = max(items, key=lambda item: abs(item[1] - item[2]))
+        difference = handoff_slack - signoff_slack
+        worst_difference = max(worst_difference, abs(difference))
+        report.line(line, abs(difference) <= SLACK_LIMIT_NS,
+                    f"{len(items)} bits, worst {bit}: hand-off {handoff_slack:.3f} ns, sign-off {signoff_slack:.3f} ns, "
+                    f"difference {difference:+.3f} ns (limit {SLACK_LIMIT_NS:.3f} ns)")
+    return worst_difference
 
 
 def main():
@@ -486,10 +669,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF the views were written from")
     parser.add_argument("--db", required=True, help="routed database of the same stage, for its own timing")
     parser.add_argument("--part-views", required=True, help="folder of the partition's LEF and Liberty views")
-    parser.add_argument("--sdc", required=True, help="constraints the Liberty views were written from")
+    parser.add_argument("--sdc", required=True, help="constraints the functional Liberty views were written from")
+    parser.add_argument("--shift-sdc", required=True, help="constraints the shift Liberty views were written from")
+    parser.add_argument("--signoff-func-sdc", required=True,
+                        help="sign-off's own functional constraints, the reference for the hand-off ones")
+    parser.add_argument("--signoff-shift-sdc", required=True,
+                        help="sign-off's own shift constraints, the reference for the hand-off ones")
     parser.add_argument("--tool", required=True, help="router command with {script}, for the layout's timing")
     parser.add_argument("--sta", required=True, help="timing tool command with {script}, for the Liberty views")
     parser.add_argument("--work", required=True, help="folder for the sessions' figures and logs")
+    parser.add_argument("--jobs", type=int, default=1, help="timing tool sessions run at once")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -498,8 +687,9 @@ def main():
     try:
         views = {name: os.path.join(args.views, name) for name in
                  [f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.spef", f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc"] +
-                 [f"{DESIGN}_{corner}.lib" for corner in CORNERS]}
-        inputs = list(views.values()) + [args.def_file, args.db, args.sdc] + \
+                 [library_name(mode, corner) for mode in MODES for corner in CORNERS]}
+        inputs = list(views.values()) + [args.def_file, args.db, args.sdc, args.shift_sdc, args.signoff_func_sdc,
+                                         args.signoff_shift_sdc] + \
             [os.path.join(args.part_views, name) for name in
              ["corr_part.lef"] + [f"corr_part_{corner}.lib" for corner in CORNERS]]
         missing = [path for path in inputs if not os.path.isfile(path)]
@@ -523,11 +713,11 @@ def main():
                     f"{len(layout)} pins with their {shapes} shapes on the DEF's layers and places")
 
         libraries = {}
-        for corner in CORNERS:
-            name = f"{DESIGN}_{corner}.lib"
+        for mode, corner in [(mode, corner) for mode in MODES for corner in CORNERS]:
+            name = library_name(mode, corner)
             library, cell = read_liberty(views[name])
             ports, arcs, pg_pins = liberty_ports(library, cell)
-            libraries[corner] = (ports, arcs)
+            libraries[(mode, corner)] = (ports, arcs)
             compare_ports(report, name, ports, reference)
             kinds = {"POWER": "primary_power", "GROUND": "primary_ground"}
             report.line(f"supplies {name}", pg_pins == {pin: kinds[use] for pin, use in supplies.items()},
@@ -537,8 +727,9 @@ def main():
         netlist_ports, nets = read_netlist(views[f"{DESIGN}.v"])
         compare_ports(report, f"{DESIGN}.v", netlist_ports, reference)
 
-        for mode in ("func", "shift"):
+        for mode in MODES:
             check_sdc(report, views[f"{DESIGN}_{mode}.sdc"], signal_bits)
+            check_plain(report, views[f"{DESIGN}_{mode}.sdc"])
 
         # WIRES
         described = read_spef(views[f"{DESIGN}.spef"])
@@ -549,12 +740,31 @@ def main():
                     + (f", {len(bare)} routed nets without one (first {bare[0]})" if bare else "")
                     + (f", {len(unknown)} not in the netlist (first {unknown[0]})" if unknown else ""))
 
-        # ARCS
+        # TIMING SESSIONS
         print(f"arcs: view against layout, limit the larger of {LIMIT_NS * 1000:.0f} ps and "
               f"{LIMIT_SHARE:.0%} of the layout's figure")
-        for corner in CORNERS:
-            ports, arcs = libraries[corner]
-            check_arcs(report, args, corner, views[f"{DESIGN}_{corner}.lib"], ports, arcs, signal_bits)
+        arc_views = []
+        sessions = []
+        for mode, corner in [(mode, corner) for mode in MODES for corner in CORNERS]:
+            ports, arcs = libraries[(mode, corner)]
+            view, arc_runs = arc_sessions(report, args, mode, corner, views[library_name(mode, corner)], ports, arcs,
+                                          signal_bits)
+            arc_views.append(view)
+            sessions += arc_runs + sdc_sessions(args, views, mode, corner)
+        figures = run_sessions(args, sessions)
+
+        for view in arc_views:
+            compare_arcs(report, view, figures[f"{view}-model"], figures[f"{view}-layout"])
+
+        # CONSTRAINTS
+        print(f"constraints: hand-off against sign-off's own, port slacks within {SLACK_LIMIT_NS * 1000:.0f} ps")
+        for mode in MODES:
+            name = f"{DESIGN}_{mode}.sdc"
+            check_read(report, args, views[name], mode)
+            for corner in CORNERS:
+                worst = compare_slacks(report, name, corner, figures[f"{mode}_{corner}-handoff"],
+                                       figures[f"{mode}_{corner}-signoff"])
+                print(f"{name} {corner}: worst difference {worst * 1000:.1f} ps")
     except CannotRun as fault:
         print(f"cannot run: {fault}")
         sys.exit(2)

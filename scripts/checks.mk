@@ -142,11 +142,15 @@ check-tm2-spacing:
 	exit $$status
 
 # HAND-OFF VIEWS
-# The top's views against the routed layout they were written from. The
-# Liberty views are timed in sta, the layout in the router.
-CHECK_VIEWS_STA = sta -no_init -no_splash -threads $(THREADS) -exit {script}
+# The top's views against the routed layout they were written from, and the
+# hand-off constraints against sign-off's own on the hand-off netlist and
+# wires. The Liberty views and constraints are timed in sta, one thread a
+# session and THREADS sessions at once, the layout in the router alone.
+CHECK_VIEWS_STA = sta -no_init -no_splash -threads 1 -exit {script}
 CHECK_VIEWS     = python3 -B scripts/check_views.py --def $(BUILD)/xcor/final.def --db $(BUILD)/xcor/final.odb \
-                  --part-views $(XCOR_PART_VIEWS) --sdc $(XCOR_VIEWS_SDC) --tool "$(CHECK_PNR)" --sta "$(CHECK_VIEWS_STA)"
+                  --part-views $(XCOR_PART_VIEWS) --sdc $(XCOR_VIEWS_SDC) --shift-sdc $(XCOR_SHIFT_VIEWS_SDC) \
+                  --signoff-func-sdc constraints/xcor_func.sdc --signoff-shift-sdc constraints/xcor_shift.sdc \
+                  --tool "$(CHECK_PNR)" --sta "$(CHECK_VIEWS_STA)" --jobs $(THREADS)
 
 .PHONY: check-views check-views-selftest
 
@@ -217,13 +221,22 @@ check-tm2-spacing-selftest:
 	@echo "TopMetal2 spacing check: every bad input failed it"
 
 # A case's views are links to the built ones, with one file spoilt or left out.
-# $(1) case, $(2) view, $(3) sed script or nothing to leave the view out
+# The spoilt file is the view itself or another file through the sed script,
+# and must differ from both.
+# $(1) case, $(2) view, $(3) sed script or nothing to leave the view out, $(4) file to spoil, the view by default
 define check_views_case
 	@mkdir -p $(CHECK_SELFTEST)/views/$(1)
 	@ln -sf $(abspath $(XCOR_VIEW_DIR))/* $(CHECK_SELFTEST)/views/$(1)/
 	@rm -f $(CHECK_SELFTEST)/views/$(1)/$(2)
-	$(if $(3),sed -f $(3) $(XCOR_VIEW_DIR)/$(2) > $(CHECK_SELFTEST)/views/$(1)/$(2))
-	$(if $(3),@! cmp -s $(XCOR_VIEW_DIR)/$(2) $(CHECK_SELFTEST)/views/$(1)/$(2) || { echo "$(3): changed nothing"; exit 1; })
+	$(if $(3),sed -f $(3) $(or $(4),$(XCOR_VIEW_DIR)/$(2)) > $(CHECK_SELFTEST)/views/$(1)/$(2))
+	$(if $(3),@! cmp -s $(or $(4),$(XCOR_VIEW_DIR)/$(2)) $(CHECK_SELFTEST)/views/$(1)/$(2) || { echo "$(3): changed nothing"; exit 1; })
+	$(if $(4),@! cmp -s $(XCOR_VIEW_DIR)/$(2) $(CHECK_SELFTEST)/views/$(1)/$(2) || { echo "$(3): gave the built $(2)"; exit 1; })
+endef
+
+# $(1) case, $(2) pattern of another line that must miss in the case's log
+define check_views_also
+	@grep -E -q '$(2)' $(CHECK_SELFTEST)/$(1).log || { echo "$(1): no miss on $(2)"; exit 1; }
+	@grep -E '$(2)' $(CHECK_SELFTEST)/$(1).log
 endef
 
 check-views-selftest:
@@ -237,4 +250,17 @@ check-views-selftest:
 	$(call check_views_case,missing,xcor_typ.lib,)
 	$(call check_expect_cannot,views/missing,$(CHECK_VIEWS) --views $(CHECK_SELFTEST)/views/missing \
 	    --work $(CHECK_SELFTEST)/views/missing-work)
+	$(call check_views_case,sdc_as_delivered,xcor_func.sdc,tests/cases/views_sdc_as_delivered.sed,constraints/xcor_func.sdc)
+	$(call check_expect_miss,views/sdc_as_delivered,^plain xcor_func.sdc +MISS,$(CHECK_VIEWS) \
+	    --views $(CHECK_SELFTEST)/views/sdc_as_delivered --work $(CHECK_SELFTEST)/views/sdc_as_delivered-work)
+	$(call check_views_also,views/sdc_as_delivered,^slack_m(ax|in) xcor_func.sdc \S+ res_\S+ +MISS)
+	$(call check_views_case,sdc_ideal_clock,xcor_func.sdc,tests/cases/views_sdc_ideal_clock.sed)
+	$(call check_expect_miss,views/sdc_ideal_clock,^slack_m(ax|in) xcor_func.sdc \S+ (res|ring)_\S+ +MISS,$(CHECK_VIEWS) \
+	    --views $(CHECK_SELFTEST)/views/sdc_ideal_clock --work $(CHECK_SELFTEST)/views/sdc_ideal_clock-work)
+	$(call check_views_case,sdc_reference_lost,xcor_func.sdc,tests/cases/views_sdc_reference_lost.sed)
+	$(call check_expect_miss,views/sdc_reference_lost,^slack_m(ax|in) xcor_func.sdc \S+ res_\S+ +MISS,$(CHECK_VIEWS) \
+	    --views $(CHECK_SELFTEST)/views/sdc_reference_lost --work $(CHECK_SELFTEST)/views/sdc_reference_lost-work)
+	$(call check_views_case,shift_functional,xcor_shift_slow.lib,tests/cases/views_shift_functional.sed,$(XCOR_VIEW_DIR)/xcor_slow.lib)
+	$(call check_expect_miss,views/shift_functional,^(setup|hold|output) shift_slow scan_(in|out)\S* +MISS,$(CHECK_VIEWS) \
+	    --views $(CHECK_SELFTEST)/views/shift_functional --work $(CHECK_SELFTEST)/views/shift_functional-work)
 	@echo "hand-off view check: every bad input failed it"

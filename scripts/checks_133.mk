@@ -107,7 +107,8 @@ check-floorplan-133: $(G133_PART)/place.odb $(G133_TOP)/place.odb scripts/check_
 # VIEWS CHECK
 G133_CHECK_VIEWS = python3 -B scripts/check_views.py --def $(G133_TOP)/final.def --db $(G133_TOP)/final.odb \
                    --part-views $(G133_PART_VIEW_DIR) --sdc $(XCOR_133_VIEWS_SDC) --tool "$(CHECK_PNR)" \
-                   --sta "$(CHECK_VIEWS_STA)"
+                   --sta "$(CHECK_VIEWS_STA)" --shift-sdc $(XCOR_SHIFT_VIEWS_SDC) --signoff-func-sdc $(XCOR_133_SDC) \
+                   --signoff-shift-sdc $(XCOR_133_SHIFT_SDC) --jobs $(THREADS)
 
 check-views-133: $(G133_TOP_VIEWS)
 	$(G133_CHECK_VIEWS) --views $(G133_TOP_VIEW_DIR) --work $(G133_CHECK_DIR)/views

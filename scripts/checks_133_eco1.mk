@@ -74,7 +74,8 @@ check-floorplan-133-eco1: $(G133E_DIR)/final.odb scripts/check_floorplan.py
 # VIEWS AND ABSTRACT
 G133E_CHECK_VIEWS = python3 -B scripts/check_views.py --def $(G133E_DIR)/final.def --db $(G133E_DIR)/final.odb \
                     --part-views $(G133_PART_VIEW_DIR) --sdc $(XCOR_133_VIEWS_SDC) --tool "$(CHECK_PNR)" \
-                    --sta "$(CHECK_VIEWS_STA)"
+                    --sta "$(CHECK_VIEWS_STA)" --shift-sdc $(XCOR_SHIFT_VIEWS_SDC) --signoff-func-sdc $(XCOR_133_SDC) \
+                    --signoff-shift-sdc $(XCOR_133_SHIFT_SDC) --jobs $(THREADS)
 
 check-views-133-eco1: $(G133E_VIEWS)
 	$(G133E_CHECK_VIEWS) --views $(G133E_VIEW_DIR) --work $(G133E_CHECK_DIR)/views

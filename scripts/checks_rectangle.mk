@@ -118,7 +118,8 @@ check-tm2-spacing-rectangle: $(RECT_TOP)/final.gds
 
 # VIEWS AND ABSTRACT
 RECT_CHECK_VIEWS = python3 -B scripts/check_views.py --def $(RECT_TOP)/final.def --db $(RECT_TOP)/final.odb \
-                   --part-views $(RECT_PART_VIEWS) --sdc $(XCOR_VIEWS_SDC) --tool "$(CHECK_PNR)" --sta "$(CHECK_VIEWS_STA)"
+                   --part-views $(RECT_PART_VIEWS) --sdc $(XCOR_VIEWS_SDC) --tool "$(CHECK_PNR)" --sta "$(CHECK_VIEWS_STA)" \
+                   --shift-sdc $(XCOR_SHIFT_VIEWS_SDC) --signoff-func-sdc $(XCOR_SDC) --signoff-shift-sdc $(XCOR_SHIFT_SDC) --jobs $(THREADS)
 
 check-views-rectangle: $(RECT_VIEWS)
 	$(RECT_CHECK_VIEWS) --views $(RECT_VIEW_DIR) --work $(RECT_CHECK_DIR)/views

@@ -35,7 +35,9 @@ xcor_eco1-views: $(ECO1_VIEWS)
 
 # VIEWS CHECK
 ECO1_CHECK_VIEWS = python3 -B scripts/check_views.py --def $(ECO1_DIR)/final.def --db $(ECO1_DIR)/final.odb \
-                   --part-views $(XCOR_PART_VIEWS) --sdc $(XCOR_VIEWS_SDC) --tool "$(CHECK_PNR)" --sta "$(CHECK_VIEWS_STA)"
+                   --part-views $(XCOR_PART_VIEWS) --sdc $(XCOR_VIEWS_SDC) --tool "$(CHECK_PNR)" --sta "$(CHECK_VIEWS_STA)" \
+                   --shift-sdc $(XCOR_SHIFT_VIEWS_SDC) --signoff-func-sdc constraints/xcor_func.sdc \
+                   --signoff-shift-sdc constraints/xcor_shift.sdc --jobs $(THREADS)
 
 check-views-eco1: $(ECO1_VIEWS)
 	$(ECO1_CHECK_VIEWS) --views $(ECO1_VIEW_DIR) --work $(ECO1_CHECK_DIR)/views

@@ -1,0 +1,2 @@
+# The clock trees left ideal
+/^set_propagated_clock /d
