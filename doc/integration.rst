@@ -24,14 +24,19 @@ Hand-off views
 
 Every view is built by make from the final layout of the top. Two checks read
 the views back. The views check (``make check-views``) compares the LEF, the
-three Liberty views, the netlist, the SPEF and both mode SDCs with the routed
+six Liberty views, the netlist, the SPEF and both mode SDCs with the routed
 DEF and database. It compares ports by name, direction and width, pin shapes
 by layer and place, the nets, and each port arc of a Liberty view with the
-layout's own timing at that corner. The abstract check (``make
-check-abstract``) reads the LEF alone into an empty database and holds it to
-the layout's notch and supply pins and to the netlist's ports. Each later
-release has both checks under its own suffix (``-eco1``, ``-133``,
-``-133-eco1``).
+layout's own timing at that corner and in that mode. It requires setup and
+hold arcs on ``scan_in`` and clock-to-output arcs on ``scan_out`` in the shift
+views. Each hand-off SDC must be plain SDC, and it is loaded in a session of
+its own with nothing but the hand-off netlist and SPEF, the partition's
+Liberty view and the kit. There every port's worst setup and hold slack must
+match those that the sign-off constraints give on the same netlist and SPEF.
+The abstract check (``make check-abstract``) reads the LEF alone into an
+empty database and holds it to the layout's notch and supply pins and to the
+netlist's ports. Each later release has both checks under its own suffix
+(``-eco1``, ``-133``, ``-133-eco1``, ``-rectangle``).
 
 .. list-table::
    :header-rows: 1
@@ -40,26 +45,35 @@ release has both checks under its own suffix (``-eco1``, ``-133``,
      - file
      - content
      - built by
-     - status in run release-1.0
+     - status
    * - GDS
      - ``xcor.gds``
      - the merged layout, the kit's cells, the SRAMs and the partition's GDS
        included, with the L drawn as the cell boundary and the notch open
      - ``make build/xcor/final.gds``, copied by ``make xcor-views``
-     - Built. DRC and LVS pass at both levels (see Sign-off).
+     - Built. DRC and LVS pass at both levels in run release-1.0 (see
+       Sign-off).
    * - LEF
      - ``xcor.lef``
      - the abstract, described below
      - ``make xcor-views``, into ``build/xcor/views/``
      - Built. The views check (120 pins, 362 shapes) and the abstract check
-       (6 items) pass.
-   * - Liberty
+       (6 items) pass in run release-1.0.
+   * - Liberty, func mode
      - ``xcor_slow.lib``, ``xcor_typ.lib``, ``xcor_fast.lib``
      - slow, typical and fast, each written in its own session from the
-       clocks alone
+       four functional clocks alone, with ``scan_mode`` and ``scan_en`` at 0
      - ``make xcor-views``
-     - Built. The views check passes, 162 arc comparisons within 20 ps or
-       5%.
+     - Built. The views check passes in run views-1, 150 arc
+       comparisons within 20 ps or 5%.
+   * - Liberty, shift mode
+     - ``xcor_shift_slow.lib``, ``xcor_shift_typ.lib``,
+       ``xcor_shift_fast.lib``
+     - slow, typical and fast, each written in its own session from
+       ``scan_clk`` alone, with ``scan_mode`` and ``scan_en`` at 1
+     - ``make xcor-views``
+     - Built. The views check passes in run views-1, 132 arc
+       comparisons within 20 ps or 5%, the scan arcs among them.
    * - netlist
      - ``xcor.v``
      - Verilog, the top's routed cells and four instances of ``corr_part``,
@@ -74,9 +88,13 @@ release has both checks under its own suffix (``-eco1``, ``-133``,
        nets.
    * - SDC
      - ``xcor_func.sdc``, ``xcor_shift.sdc``
-     - the ``func`` and ``shift`` modes, with the port budgets below
-     - copied by ``make xcor-views`` from ``constraints/``
-     - Built. The views check matches every port pattern.
+     - the ``func`` and ``shift`` modes of the netlist and SPEF, with the
+       port budgets below
+     - ``make xcor-views``, from ``constraints/xcor_func.sdc``,
+       ``constraints/xcor_shift.sdc`` and the final layout
+     - Built. The views check passes in run views-1: plain SDC, and every
+       port within 100 ps of the slack that the sign-off constraints give
+       (worst 19.1 ps in func and 50.3 ps in shift, both at slow).
    * - partition views
      - 
      - ``corr_part`` abstract (pins 2 um long, wide obstructions grown by the
@@ -86,6 +104,38 @@ release has both checks under its own suffix (``-eco1``, ``-133``,
      - ``make corr_part-views``, into ``build/corr_part/views/``
      - Built from the routed partition and read by the top's layout and
        sign-off.
+
+Modes and constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view models one mode. ``xcor_slow.lib``, ``_typ`` and ``_fast``
+are the func mode, with ``scan_mode`` and ``scan_en`` held at 0. Their arcs
+count from ``core_clk``, ``sa_clk``, ``sb_clk`` and ``ring_clk``, and they have
+no arc on ``scan_in`` or ``scan_out``. ``xcor_shift_slow.lib``, ``_typ`` and
+``_fast`` are the shift mode, with both held at 1. The clock muxes then pass
+``scan_clk`` to every domain, so it is their only clock, and every input has
+setup and hold arcs and every output a clock-to-output arc against it. A
+chip-level timing run of the scan chains in shift loads the shift views, and
+every other run the func views. The block's clock trees are inside the arcs of
+both, so the chip times them with its own constraints at the block's clock
+pins. The block's SDCs are not meant for the Liberty views.
+
+The two SDCs go with the netlist and SPEF, and need nothing else but the
+kit's standard-cell and SRAM Liberty of the corner and the partition's
+Liberty view of the corner (``build/corr_part/views/``, or
+``build/corr_part_133/views/`` for releases 1.2 and 1.3). The session reads
+those, then ``xcor.v`` linked as ``xcor``, the SDC and ``xcor.spef``. The SDCs
+propagate every clock, spell out every port list and source nothing. Each
+budget that counts from the mean clock arrival (the result port and the ring
+in func, every port in shift) names its reference with ``-reference_pin``,
+the register nearest the mean arrival of that clock at slow, typical and fast
+together. Sign-off takes the register nearest the mean at each corner, so a
+port's slack with the hand-off SDC differs from its slack with the sign-off
+constraints. On the hand-off netlist and SPEF of run views-1 the difference
+is at most 20.6 ps in func and 50.3 ps in shift (releases 1.1 and 1.0, both
+at slow), and the views check holds it within 100 ps. The constraints in
+``constraints/`` that the flow and sign-off read use the sign-off command's
+SDC helper and are not handed off.
 
 Sign-off
 ~~~~~~~~
@@ -319,8 +369,9 @@ and ``res_data``, and the 74 flops whose inputs ``res_ready`` reaches (those
 Arrivals count from the block's ``core_clk`` pin, midway between early and
 late, as the timing run of the release-1.0 sign-off gives them (slow with
 max RC, fast with min RC, 5% derates). The port's registers lie within 0.07 ns
-of the mean at every corner. The constraints take the register nearest the
-mean as the budgets' reference pin (``u_run_ctrl.dropped`` at slow). A
+of the mean at every corner. Sign-off takes the register nearest the mean at
+each corner as the budgets' reference pin, and each release's hand-off SDCs
+name one such register for all three corners (Modes and constraints). A
 serializer whose registers are clocked later or earlier than the mean moves
 the port budgets below by the difference.
 
@@ -465,7 +516,8 @@ unchanged from run closure-2, and the floorplan check's walk of the placed top
 finds the same for chains 4 to 7. A load of the longest chain takes 112 us at
 20 MHz. The scan shift check shifted a pattern through every chain of both
 levels' layout netlists in run release-1.0, each coming out after its chain's
-length of cycles.
+length of cycles. The chains' setup, hold and clock-to-output arcs at the
+block's pins are in the shift-mode Liberty views (Modes and constraints).
 
 Power
 -----
@@ -600,14 +652,15 @@ of both levels, ``xcor_133`` around four ``corr_part_133``, and takes release
   pin order are the same, and sign-off's frozen check holds the grade's final
   top to release 1.1's on each of them. The chip's floorplan and the
   serializer's pin order stay valid.
-- The grade has its own Liberty views for 7.5 ns, one a corner
-  (``build/xcor_133/views/xcor_slow.lib``, ``_typ``, ``_fast``), its own
-  netlist, SPEF and GDS, and its own func constraints, ``xcor_func.sdc`` with
-  ``core_clk`` at 7.5 ns and its bounds on resets and crossings at one such
-  period. The shift constraints are release 1.0's. The port budgets of the
-  result and ring ports are the specification's, as for release 1.1. The
-  views keep release 1.0's file names, and the grade's partition views are
-  in ``build/corr_part_133/views/``.
+- The grade has its own Liberty views for 7.5 ns, one a corner in each mode
+  (``build/xcor_133/views/xcor_slow.lib``, ``_typ``, ``_fast`` and
+  ``xcor_shift_slow.lib``, ``_typ``, ``_fast``), its own netlist, SPEF and
+  GDS, and its own func constraints, ``xcor_func.sdc`` with ``core_clk`` at
+  7.5 ns and its bounds on resets and crossings at one such period, written
+  from ``constraints/xcor_133_func.sdc``. The shift mode is release 1.0's. The
+  port budgets of the result and ring ports are the specification's, as for
+  release 1.1. The views keep release 1.0's file names, and the grade's
+  partition views are in ``build/corr_part_133/views/``.
 - Both levels carry spare cells for a later metal-only change: clusters of 16
   gates and a scan flop named ``spare_N_M``, with their tie cells
   ``spare_N_tie_*`` (Cuttack-XCOR plan, Spare cells). The spare flops sit in
@@ -670,10 +723,11 @@ partitions unchanged:
   tree to release 1.2's. Only the abstract's obstructions follow the moved
   wires.
 - Release 1.3 has its own hand-off views in ``build/xcor_133_eco1/views``
-  (GDS, LEF, Liberty at three corners, netlist, SPEF, both mode SDCs), with
-  the same names and constraints as release 1.2's. Every value of their
-  Liberty tables is within 11 ps of release 1.2's at slow (8 ps typical, 6
-  ps fast, worst on ``ring_out_data``), and the port budgets are unchanged.
+  (GDS, LEF, Liberty at three corners in each mode, netlist, SPEF, both mode
+  SDCs), with the same names and constraints as release 1.2's. Every value
+  of their func-mode Liberty tables is within 11 ps of release 1.2's at slow
+  (8 ps typical, 6 ps fast, worst on ``ring_out_data``), and the port budgets
+  are unchanged.
 - 17 of the top's 288 spare gates are now in use (Cuttack-XCOR plan, Spare
   cells), and a later metal-only change can use the rest.
 
@@ -720,8 +774,9 @@ partition (Cuttack-XCOR plan, Rectangular derivative).
   west and the east edge, where the chip's grid must join them at both ends
   (the plan's estimate is 0.5% of drop fed from both ends, 2.2% from one).
 - Views in ``build/xcor_rectangle/views/``, with release 1.1's names and
-  constraints (GDS, LEF, Liberty at three corners each written in a session
-  of its own, netlist, SPEF, ``xcor_func.sdc`` and ``xcor_shift.sdc``). The
+  constraints (GDS, LEF, Liberty at three corners in each mode each written
+  in a session of its own, netlist, SPEF, ``xcor_func.sdc`` and
+  ``xcor_shift.sdc``). The
   partition's views are release 1.0's, in ``build/corr_part/views/``.
 - Spare cells as in the grade: 22 clusters of 16 gates and a scan flop in the
   strip, so the top's chain 4 holds 595 flops.

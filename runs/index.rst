@@ -310,3 +310,15 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 117,981 um2, 50.0% flat placed
      - rectangle
+   * - views-1
+     - xcor, xcor_eco1, xcor_133, xcor_133_eco1, xcor_rectangle
+     - hand-off views of every release rebuilt from the unchanged final
+       layouts (stand-alone SDCs, shift-mode Liberty); views and abstract
+       checks passing; sign-off of all seven configurations: SIGNOFF PASS
+     - as before
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views

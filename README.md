@@ -28,6 +28,7 @@ whose serializer lies beside the block's east edge.
 | 1.2 | `a5959ee` | 133 MHz grade of release 1.1: `core_clk` at 7.5 ns, both levels laid out anew on release 1.1's outline, pins and pin order, spare cells at both levels, no RTL change | `signoff/corr_part_133.toml`, `signoff/xcor_133.toml`, `build/corr_part_133/`, `build/xcor_133/` |
 | 1.1 | `71da7e2` | run number in STATUS bits 23:16 and header word 1 bits 31:24, ID `0x5843_02LL`; an all-layer functional ECO of the top (release 1.0 has no spare cells), the partition unchanged | `signoff/xcor_eco1.toml`, `build/xcor_eco1/` |
 | 1.0 | `dbcdf46` | first release | `signoff/corr_part.toml`, `signoff/xcor.toml`, `build/corr_part/`, `build/xcor/` |
+| views | (release commit) | hand-off views of releases 1.0 to 1.4 rebuilt from their unchanged layouts: SDCs that stand alone with the netlist and SPEF, and Liberty views of scan shift beside those of func mode | each release's own, its views in `build/RELEASE/views/` |
 
 Release 1.0 stays buildable from this repository. Its `rtl/`, `tb/` and
 constraints are frozen, the stage scripts take its path whenever the grade's
@@ -81,6 +82,13 @@ the ECO goals are in each release's record.
 
 ## Status
 
+- Hand-off views (release commit): every release's views were rebuilt in run
+  views-1, and its views and abstract checks pass. The views check now also
+  requires the shift views' scan arcs and times each hand-off SDC alone
+  against the sign-off constraints, within 100 ps (worst 50.3 ps, shift at
+  slow, since one reference register serves three corners), and all seven
+  configurations SIGNOFF PASS on the unchanged layouts. Record
+  `runs/views.rst`.
 - Release 1.4 (`874a40b`): all seven configurations SIGNOFF PASS in run
   release-1.4 (`make signoff` from a clean checkout, 49 minutes), and
   `signoff run --release` passed on xcor_rectangle. Its goals are met and
@@ -184,10 +192,11 @@ corners on extracted wires, and repairs the setup, hold, slew, load and
 fanout misses that remain, rerouting only the nets it touched. On a closed
 layout it reports that nothing needed a change.
 
-The hand-off views of every release (GDS, LEF, Liberty at three corners,
-netlist, SPEF and both mode SDCs) and the checks that read them back are
-described in `doc/integration.rst`, with the pin order, the clock arrival at
-the result port, the port budgets, resets and scan.
+The hand-off views of every release (GDS, LEF, Liberty at three corners in
+func and in shift mode, netlist, SPEF, and an SDC of each mode for the netlist
+and SPEF) and the checks that read them back are described in
+`doc/integration.rst`, with what each view models and needs, the pin order,
+the clock arrival at the result port, the port budgets, resets and scan.
 
 ## Layout of the repository
 
