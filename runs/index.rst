@@ -322,3 +322,16 @@ Each named record beside this file gives the paths, the diagnosis and the fix.
      - 
      - 
      - views
+   * - release-views
+     - corr_part, xcor, xcor_eco1, corr_part_133, xcor_133, xcor_133_eco1,
+       xcor_rectangle
+     - make signoff from a clean checkout of 9010a9f (77 minutes): SIGNOFF
+       PASS on all seven, every own check passing on every release, every
+       final DEF and top view as in run views-1
+     - as before
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views

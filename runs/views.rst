@@ -40,7 +40,9 @@ Fix
   ``-clock CLOCK -reference_pin`` and the register that the helper picks for
   the three corners together, ``constraints/`` files that a file sources are
   read in place, and the helper's source line is dropped. Any other variable,
-  ``{*}``, ``if`` or ``source`` stops the build.
+  ``{*}``, ``if`` or ``source`` stops the build. Given a copy of
+  ``constraints/xcor_func.sdc`` with the output load moved into a variable,
+  the session stopped on that line and wrote no file.
 - ``constraints/xcor_shift_views.sdc`` (``scan_mode`` and ``scan_en`` at 1,
   ``scan_clk`` alone, propagated) gives ``xcor_shift_slow.lib``, ``_typ`` and
   ``_fast``, one corner a session, for every release.
@@ -132,6 +134,26 @@ with the released figures (setup at slow +0.897 ns for corr_part, +1.705 for
 xcor, +1.640 for xcor_eco1, +1.045 for corr_part_133, +0.953 for xcor_133,
 +0.957 for xcor_133_eco1 and +1.587 for xcor_rectangle).
 
+
+Release run
+-----------
+
+Run release-views was ``make signoff`` from a clean checkout of commit
+``9010a9f`` into an empty build folder, with CI beside it. It took 77 minutes,
+rebuilt every release, and ran the sign-off command on all seven
+configurations: corr_part, xcor, xcor_eco1, corr_part_133, xcor_133,
+xcor_133_eco1 and xcor_rectangle each ended SIGNOFF PASS with its record
+compared. The own checks passed on every release, the views check (652
+comparisons, 0 missed) and the abstract check of each among them, and
+``make check-views-selftest`` then passed its seven cases on that build.
+Every level's final DEF, and every view of the top of every release, came
+out byte for byte as in run views-1, and a following ``make`` left the
+committed pictures unchanged. ``signoff run --release`` was not run, since
+no sign-off configuration and no layout changed. CI (``.ci/run``) passed its
+21 steps in 28.3 minutes from a clean clone of the same commit with an
+empty HOME, beside the release run, and in 20.6 minutes alone, just over the
+20-minute aim with no step changed (the three bench and coverage steps took
+410, 289 and 159 s).
 
 Not checked, and weaknesses
 ---------------------------

@@ -28,7 +28,7 @@ whose serializer lies beside the block's east edge.
 | 1.2 | `a5959ee` | 133 MHz grade of release 1.1: `core_clk` at 7.5 ns, both levels laid out anew on release 1.1's outline, pins and pin order, spare cells at both levels, no RTL change | `signoff/corr_part_133.toml`, `signoff/xcor_133.toml`, `build/corr_part_133/`, `build/xcor_133/` |
 | 1.1 | `71da7e2` | run number in STATUS bits 23:16 and header word 1 bits 31:24, ID `0x5843_02LL`; an all-layer functional ECO of the top (release 1.0 has no spare cells), the partition unchanged | `signoff/xcor_eco1.toml`, `build/xcor_eco1/` |
 | 1.0 | `dbcdf46` | first release | `signoff/corr_part.toml`, `signoff/xcor.toml`, `build/corr_part/`, `build/xcor/` |
-| views | (release commit) | hand-off views of releases 1.0 to 1.4 rebuilt from their unchanged layouts: SDCs that stand alone with the netlist and SPEF, and Liberty views of scan shift beside those of func mode | each release's own, its views in `build/RELEASE/views/` |
+| views | `9010a9f` | hand-off views of releases 1.0 to 1.4 rebuilt from their unchanged layouts: SDCs that stand alone with the netlist and SPEF, and Liberty views of scan shift beside those of func mode | each release's own, its views in `build/RELEASE/views/` |
 
 Release 1.0 stays buildable from this repository. Its `rtl/`, `tb/` and
 constraints are frozen, the stage scripts take its path whenever the grade's
@@ -82,13 +82,14 @@ the ECO goals are in each release's record.
 
 ## Status
 
-- Hand-off views (release commit): every release's views were rebuilt in run
-  views-1, and its views and abstract checks pass. The views check now also
+- Hand-off views (`9010a9f`): every release's views were rebuilt from its
+  unchanged layout, and in run release-views (`make signoff` from a clean
+  checkout, 77 minutes) all seven configurations ended SIGNOFF PASS and
+  every own check passed on every release. The views check now also
   requires the shift views' scan arcs and times each hand-off SDC alone
   against the sign-off constraints, within 100 ps (worst 50.3 ps, shift at
-  slow, since one reference register serves three corners), and all seven
-  configurations SIGNOFF PASS on the unchanged layouts. Record
-  `runs/views.rst`.
+  slow, since one reference register serves three corners). Every final DEF
+  and every top view repeated byte for byte. Record `runs/views.rst`.
 - Release 1.4 (`874a40b`): all seven configurations SIGNOFF PASS in run
   release-1.4 (`make signoff` from a clean checkout, 49 minutes), and
   `signoff run --release` passed on xcor_rectangle. Its goals are met and
@@ -168,7 +169,10 @@ release 1.1's on the same sources, so CI runs release 1.1's bench and
 coverage once for both and does not run them again for release 1.4.
 With them, `.ci/run` passed its 21 steps in 17.7 minutes from a clean clone
 of commit `874a40b` with an empty HOME, while run release-1.4 ran beside it.
-Release 1.4's three steps took 24 s.
+Release 1.4's three steps took 24 s. At commit `9010a9f`, which changed
+no CI step, `.ci/run` passed its 21 steps in 28.3 minutes beside run
+release-views and in 20.6 minutes alone, just over the 20-minute aim with no
+step changed (the three bench and coverage steps took 410, 289 and 159 s).
 Build results go to `build/`, which is never committed.
 
 The make targets of each release:
