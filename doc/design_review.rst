@@ -82,7 +82,7 @@ First review
        the sensors stopped at frame 100, only ``core_rst_n`` ends the run, and
        the results are lost.
      - serious
-     - ABORT and status reads are accepted at any time. Other writes during a
+     - ABORT and status reads are accepted during a run. Other writes during a
        run are acknowledged, dropped and flagged.
      - Run ``abort``, checks "R5: waiting for frames that never come", "R5:
        ABORT after the sensors stop" and "R5: after ABORT". Run ``traffic``,

@@ -223,7 +223,7 @@ Registers
 Register addresses are word addresses. Reserved bits read as 0. Writes to an
 unlisted address are acknowledged and ignored, and a FETCH of CONTROL, of
 ``0xFFFF`` or of an unlisted address loads 0 into the staging register. A
-WRITE to a read-only register is ignored at any time and sets no flag.
+WRITE to a read-only register is ignored, busy or not, and sets no STATUS flag.
 
 .. list-table::
    :header-rows: 1
@@ -402,10 +402,11 @@ Requests that meet
 
 - A WRITE of FRAMES or MAP, and a FETCH of MAP, while the block is busy:
   acknowledged, dropped, and STATUS.dropped is set. FETCH of any other
-  register is served at any time.
+  register is served whether the block is busy or not.
 - A CONTROL write while busy acts on ABORT and CLEAR_FLAGS. Its START bit is
   dropped and sets STATUS.dropped, unless ABORT is set in the same write,
-  since a START with ABORT is no START. CLEAR_FLAGS acts at any time.
+  since a START with ABORT is no START. CLEAR_FLAGS acts whether the block is
+  busy or not.
 - ABORT against the end of a run: if ABORT is taken before FRAMES_DONE
   reaches N, the cause is ABORT; otherwise it has no effect. Both orders
   give a complete result stream.
